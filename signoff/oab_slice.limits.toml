@@ -1,0 +1,26 @@
+# oab_slice: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 1.6
+macro_mw.fakeregfile_64x64 = 0.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]

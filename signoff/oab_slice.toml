@@ -1,0 +1,50 @@
+include = "signoff/oab_slice.limits.toml"
+design = "designs/oab_slice.json"
+
+[files]
+synth = "build/oab_slice/synth.v"
+odb   = "build/oab_slice/final.odb"
+gds   = "build/oab_slice/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/oab_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oab_slice_shift.sdc"]
+
+# Slice port budgets
+# Each side of the slice boundary gets 35% of the 888.9 ps period, so a port sees
+# 65% of the period outside the slice (577.8 ps) as its input or output delay.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5778]
+output_ns = [0.0, 0.5778]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Macros with own simulation models
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement"

@@ -1,0 +1,56 @@
+include  = "signoff/oab_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/oab_top/synth.v"
+odb   = "build/oab_top/final.odb"
+gds   = "build/oab_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/oab_top_func.sdc"]
+
+[[mode]]
+name = "func_iso"
+sdc  = ["constraints/oab_top_func_iso.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oab_top_shift.sdc"]
+
+# Hardened slice
+[[macro]]
+name = "oab_slice"
+lef  = "build/oab_slice/views/oab_slice.lef"
+gds  = "build/oab_slice/final.gds"
+lib  = { slow = "build/oab_slice/views/oab_slice_slow.lib", fast = "build/oab_slice/views/oab_slice_fast.lib" }
+
+# Memories of both levels
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_agg_ok"]
+reason = "the board regulator's power-good is asynchronous to clk"
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
