@@ -1,0 +1,110 @@
+=========================
+diorite-oab design review
+=========================
+
+The plan was reviewed by working concrete cases through it and through the requirements, step by
+step, in ordinary operation, in limits, errors and mode changes, and in its budgets and floorplan,
+and only faults that could be shown with a failing case were kept. Faults D1 to D15 came from the
+first pass, and cases C1 to C6 from a second pass over the fixed plan. Every fix below is part of
+*diorite-oab specification*, and every case holds for the plan as it now stands.
+
+1. Review table
+===============
+
+The table gives each case with its failing case, its severity, the fix, and the testbench run
+(see *diorite-oab interface*, section 12), model or check that covers it. A run named with
+``signoff`` is a check of the sign-off command, and the pipeline and message models are the Murphi
+models of *diorite-oab specification*, section 15.
+
+====  ==================================================  =======  ====================================  ========================
+Case  Failing case                                        Sev.     Fix                                   Covered by
+====  ==================================================  =======  ====================================  ========================
+D1    Destinations 0 and 17 reach slice 0 in one cycle.   serious  A1 holds back the second append when  +test=workload, pipeline
+      Their buffers 0 and 4 share descriptor bank 0, so            both need one bank at different       model
+      the single write port loses one slot source, and             addresses.
+      that source's fences never complete.
+D2    Both streams write one destination while the        serious  A1 holds every append to a full or    +test=one_destination,
+      gather is busy. The next two appends wrap to slots           ungathered buffer. The seal count     +test=backpressure,
+      0 and 1 and overwrite records that were never                comes from the fill flops, and        pipeline model
+      sent.                                                        writes in flight are forwarded.
+D3    One destination fed by both streams fills a buffer  serious  The gather reads each macro in a      +test=one_destination,
+      in four cycles, and the seal then blocks every               cycle without a write, starting with  rate of 2 records per
+      record write for a cycle, so 8 records take 5                the final appends.                    cycle
+      cycles.
+D4    Two batches of destination 5 leave one slice in     serious  The last three lookups are forwarded  sequence check in every
+      consecutive cycles. The second reads the sequence            from flops, and the arbiter waits a   run
+      before the first's increment is written, and both            cycle when a read meets a write.
+      carry one sequence.
+D5    A bypass record of source 3 for destination 40      serious  The enable stalls both streams until  +test=power_cycle
+      waits behind a full FIFO when aggregation is                 every count is zero.
+      enabled, and a later record of the pair is sealed
+      and granted first.
+D6    Seven completions are due on one stream, and an     minor    Empty fences have fixed priority on   +test=fences
+      empty fence accepted a cycle earlier leaves after            the completion port.
+      nine cycles.
+D7    The clamp and regulator registers either toggle     serious  scan_mode forces the clamps open and  scan flush simulation of
+      with the flush or keep the clamps on and VDD_AGG             pwr_agg_req high after their          all 20 chains on the
+      off, so 16 of 20 chains fail the 0011 flush.                 registers, which are off the chains.  final netlist
+D8    After power-up the age sweep finds random           serious  Fill flops reset to zero, are         signoff gatesim from
+      descriptor contents, seals an empty buffer and               cleared by a seal and qualify every   random and all-ones
+      sends stale records, so counts are decremented               sweep and seal decision.              starts,
+      twice.                                                                                             +test=power_cycle
+D9    Source 6 has three records in a slice and a         serious  Entries commit at their last beat,    +test=regulator_drop
+      pending quiet when pwr_agg_ok falls. The quiet               partial batches are dropped, and
+      completes against an old tag, and a half-received            sources with records left complete
+      batch can hang the arbiter.                                  with _done_error.
+D10   The ack for tag 100 arrives corrupted and is        serious  An ack inside the window              +test=ack_errors
+      dropped. Every later ack is then unexpected,                 acknowledges every older batch, and
+      quiets never complete and egress stops at 2^15.              skipped tags are counted.
+D11   One destination fed by both streams needs a         serious  Appends never read descriptors, and   +test=one_destination
+      descriptor read for a seal every four or five                a seal takes its sources from the     with a fence of another
+      cycles, and that bank's sweep pass grows to about            table of recently opened buffers.     source
+      80 cycles.
+D12   About five hold buffers on each of 1,430 top and    serious  SRAM clock pins join the register     signoff size, cell
+      1,672 slice SRAM inputs, with clamps, scan and               tree after CTS, and every budget      counts in the run
+      BIST, bring the top to 19,000 to 20,000 cells.               counts hold and scan buffers.         records
+D13   A single 5:1 arbiter at the centre puts about       serious  A clamp and 2:1 stage at each pin     global route of the top
+      1,460 wires across a 40 um spine with about 1,090            pair leave about 880 wires on a 50    with no overflow
+      derated tracks.                                              um spine.
+D14   A slice's own drop is about 0.2%, but the top's     minor    0.4% in a slice and 2.0% in the top,  signoff ir at both
+      mesh with same-rail bumps 100 um apart doubles the           with each bump feeding the M9 straps  levels
+      1.3% seen at 50 um.                                          over its footprint.
+D15   A storm of 1.875 puts and 0.125 fences per cycle    minor    The sweep waits on a full seal        +test=workload, storm
+      seals 1.34 batches per cycle of about 1.4 records,           queue. The storm prints its rate,     phase
+      and egress caps acceptance near 1.4.                         and C6 sets its destinations.
+C1    A second fence for s arrives while s is still       serious  Every seal token restarts the full    +test=fences, message
+      being swept. If it only joins the set, the pass              pass of its source from the current   model
+      ends at the first token's row and misses a buffer            row.
+      of s filled behind the sweep.
+C2    After rst_n the sequence macros hold their power-   serious  All 256 rows of the four sequence     +test=reset_clk,
+      up contents, so the first batch of a destination             macros are zeroed before either       sequence check in every
+      carries a random sequence.                                   stream is ready.                      run
+C3    On a regulator drop the counts are cleared while    serious  Acceptance stops, complete batches    +test=regulator_drop
+      complete batches are still in the top. Their                 commit, and only then are sources
+      commits take the counts below zero.                          marked failed and their counts
+                                                                   cleared.
+C4    Power-good is still high from an earlier request    serious  The sequencer waits for power-good    +test=power_cycle
+      when pwr_agg_req rises, so the slices are released           low before the request and then for
+      before VDD_AGG is up.                                        a new high level.
+C5    During scan test the slice reset register is off    serious  scan_mode forces the slice reset      scan flush simulation of
+      the chains and stays asserted, so every slice flop           inactive through a gate after its     chains 0 to 15, signoff
+      captures its reset value.                                    register.                             equiv
+C6    A storm spread over many destinations makes         serious  The storm uses one destination per    +test=workload, signoff
+      batches of one or two records, so egress holds               slice, and the bench fails below 2    power and ir
+      acceptance near 1.4 and the power window is not at           items per cycle.
+      full input rate.
+====  ==================================================  =======  ====================================  ========================
+
+
+2. Coverage notes
+=================
+
+The following limits apply to the coverage above.
+
+* The testbench sees only the ports, so D11 is covered through the completion time of a fence of
+  another source, which is bounded by the sweep pass, and not by the pass length itself.
+* C5 is covered for shift only. The gate on the slice reset is in the RTL and is carried into the
+  netlist by the equivalence check, but no scan capture is simulated.
+* D12 and D13 are covered by measured figures in the run records, which exist only once the
+  synthesis and routing runs have been made. The RTL is not frozen yet.
+* The rate of traffic aimed at one slice alone (D3) is measured and stated, not bounded.
