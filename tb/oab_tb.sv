@@ -1,0 +1,1668 @@
+// ============================================================================
+// oab_tb.sv
+// Self-checking top-level testbench of the aggregation buffer
+// ============================================================================
+
+module oab_tb;
+
+  import oab_model::*;
+
+  // ==========================================================================
+  // Run lengths and bench limits (cycles of clk)
+  // ==========================================================================
+
+  localparam int WORKLOAD_WARM      = 200;
+  localparam int WORKLOAD_WINDOW    = 1500;
+  localparam int STORM_WARM         = 200;
+  localparam int STORM_WINDOW       = 1500;
+  localparam int STORM_DESTINATIONS = 2;
+  localparam int ONE_WINDOW         = 600;
+  localparam int ONE_PRESSED        = 1500;
+  localparam int PAIR_CYCLES        = 150;
+  localparam int TRAFFIC_CYCLES     = 3000;
+  localparam int DRAIN_LIMIT        = 4000;
+  localparam int STATUS_POLLS       = 200;
+  localparam int REGULATOR_RISE     = 120;
+  localparam int REGULATOR_HOLD     = 150;
+  localparam int AGE_TICKS          = 3;
+
+  // A fence sent during one-destination traffic completes within one sweep
+  // pass of 64 rows plus the path through ingress, slice, arbiter and FIFO.
+  // The bound allows two and a half passes, since those paths are not fixed.
+  localparam int SWEEP_FENCE_LIMIT  = 160;
+
+  localparam longint WATCHDOG_NS    = 60_000;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real      period_ns = 0.8889;
+  int       high_ps = 444;
+  int       low_ps = 445;
+  logic     clk = 1'b0;
+  logic     pclk = 1'b0;
+  logic     rst_n = 1'b0;
+  logic     prst_n = 1'b0;
+  string    test_name = "";
+
+  // ==========================================================================
+  // Ports of the block
+  // ==========================================================================
+
+  logic         rec0_valid = 1'b0;
+  logic         rec0_ready;
+  logic [143:0] rec0_data = '0;
+  logic         rec0_done_valid;
+  logic [4:0]   rec0_done_src;
+  logic         rec0_done_quiet;
+  logic         rec0_done_error;
+  logic         rec1_valid = 1'b0;
+  logic         rec1_ready;
+  logic [143:0] rec1_data = '0;
+  logic         rec1_done_valid;
+  logic [4:0]   rec1_done_src;
+  logic         rec1_done_quiet;
+  logic         rec1_done_error;
+  logic         egr_valid;
+  logic         egr_ready = 1'b0;
+  logic [511:0] egr_data;
+  logic [63:0]  egr_header;
+  logic         egr_last;
+  logic         ack_valid = 1'b0;
+  logic [15:0]  ack_tag = 16'h0;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         pwr_agg_req;
+  logic         pwr_agg_ok;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [19:0]  scan_in = 20'h0;
+  logic [19:0]  scan_out;
+
+  oab_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .prst_n          (prst_n),
+    .rec0_valid      (rec0_valid),
+    .rec0_ready      (rec0_ready),
+    .rec0_data       (rec0_data),
+    .rec0_done_valid (rec0_done_valid),
+    .rec0_done_src   (rec0_done_src),
+    .rec0_done_quiet (rec0_done_quiet),
+    .rec0_done_error (rec0_done_error),
+    .rec1_valid      (rec1_valid),
+    .rec1_ready      (rec1_ready),
+    .rec1_data       (rec1_data),
+    .rec1_done_valid (rec1_done_valid),
+    .rec1_done_src   (rec1_done_src),
+    .rec1_done_quiet (rec1_done_quiet),
+    .rec1_done_error (rec1_done_error),
+    .egr_valid       (egr_valid),
+    .egr_ready       (egr_ready),
+    .egr_data        (egr_data),
+    .egr_header      (egr_header),
+    .egr_last        (egr_last),
+    .ack_valid       (ack_valid),
+    .ack_tag         (ack_tag),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .pwr_agg_req     (pwr_agg_req),
+    .pwr_agg_ok      (pwr_agg_ok),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // APB master and regulator
+  // ==========================================================================
+
+  oab_tb_apb u_apb (
+    .pclk    (pclk),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  logic regulator_fault = 1'b0;
+  int   regulator_rise = REGULATOR_RISE;
+  int   regulator_hold = REGULATOR_HOLD;
+  logic regulator_early;
+
+  oab_tb_regulator u_regulator (
+    .clk           (clk),
+    .request       (pwr_agg_req),
+    .fault         (regulator_fault),
+    .rise_cycles   (regulator_rise),
+    .hold_cycles   (regulator_hold),
+    .power_good    (pwr_agg_ok),
+    .early_request (regulator_early)
+  );
+
+  // ==========================================================================
+  // Reference model and bench state
+  // ==========================================================================
+
+  oab_reference model = new();
+
+  localparam int GEN_IDLE   = 0;
+  localparam int GEN_QUEUE  = 1;
+  localparam int GEN_RANDOM = 2;
+  localparam int GEN_STORM  = 3;
+
+  localparam int ACK_AUTO   = 0;
+  localparam int ACK_MANUAL = 1;
+  localparam int ACK_OFF    = 2;
+
+  // Random streams, one per user, so that stimulus does not depend on the
+  // order in which processes run
+  logic [31:0]  random_state[6];
+
+  // Stream generators
+  int           gen_mode[2];
+  logic [143:0] gen_queue[2][$];
+  int           gen_gap[2][$];
+  int           gen_wait[2];
+  int           gen_source_low[2];
+  int           gen_source_high[2];
+  int           gen_destinations[2][$];
+  int           gen_command_one_in[2];
+  int           gen_quiet_percent[2];
+  int           gen_offer_percent[2];
+  longint       gen_items[2];
+  bit           offered_taken[2];
+  int unsigned  next_id = 1;
+
+  // Egress and acks
+  int           ready_percent = 100;
+  int           stall_every = 0;
+  int           stall_length = 0;
+  int           ack_mode = ACK_AUTO;
+  int           ack_percent = 100;
+  int           ack_corrupt_one_in = 0;
+  logic [15:0]  ack_queue[$];
+  logic [15:0]  ack_manual[$];
+
+  // Monitor state
+  longint       cycle = 0;
+  int           record_path = PATH_BYPASS;
+  int           reset_edges = 0;
+  longint       release_cycle = -100000;
+  bit           startup = 1'b1;
+  bit           request_allowed = 1'b0;
+  bit           request_seen = 1'b0;
+  bit           isolated_run = 1'b0;
+  bit           egress_held = 1'b0;
+  logic [63:0]  held_header = 64'h0;
+  logic [511:0] held_data = '0;
+  logic         held_last = 1'b0;
+  longint       power_good_changed = 0;
+  logic         power_good_seen = 1'b0;
+
+  // Errors tolerated before the run stops, and a trace of commands (diagnosis only)
+  int           error_limit = 1;
+  bit           trace = 1'b0;
+  bit           failed = 1'b0;
+
+  // Measurement windows
+  bit           measure_on = 1'b0;
+  longint       measure_cycles = 0;
+  longint       measure_records = 0;
+  longint       measure_items = 0;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [31:0] random32(int user);
+    logic [31:0] x;
+    x = random_state[user];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[user] = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(int user, int limit);
+    return int'(random32(user) % limit);
+  endfunction
+
+  // The calling process runs on to the end of the time step after $finish
+  // in this simulator, so a failure is made sticky.
+  task automatic bench_fail(input string text);
+    if (!failed) begin
+      $display("BENCH FAIL run %s at %0.3f ns (cycle %0d): %s", test_name, $realtime, cycle, text);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  task automatic check(input bit condition, input string text);
+    if (!condition) begin
+      bench_fail(text);
+    end
+  endtask
+
+  function automatic logic [143:0] make_record(int source, int destination);
+    logic [143:0] item;
+    item = record_item(next_id, source, destination);
+    next_id++;
+    return item;
+  endfunction
+
+  function automatic logic [143:0] make_command(int source, bit quiet);
+    return command_item(source, quiet, {random32(5), random32(5)});
+  endfunction
+
+  task automatic push_item(input int stream, input logic [143:0] item, input int gap);
+    gen_queue[stream].push_back(item);
+    gen_gap[stream].push_back(gap);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      high_ps = int'(period_ns * 500.0);
+      low_ps = int'(period_ns * 1000.0) - high_ps;
+    end
+    forever begin
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+      #(real'(low_ps) / 1000.0);
+      clk = 1'b1;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // ==========================================================================
+  // Stream drivers (drive at the falling edge)
+  // ==========================================================================
+
+  function automatic int free_source(int stream);
+    int span;
+    int start;
+    int source;
+    span = gen_source_high[stream] - gen_source_low[stream] + 1;
+    start = random_below(stream, span);
+    for (int i = 0; i < span; i++) begin
+      source = gen_source_low[stream] + (start + i) % span;
+      if (!model.is_pending(stream, source)) begin
+        return source;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit generate_item(int stream, output logic [143:0] item);
+    bit command;
+    int source;
+    int destination;
+    item = '0;
+    if (random_below(stream, 100) >= gen_offer_percent[stream]) begin
+      return 1'b0;
+    end
+    source = free_source(stream);
+    if (source < 0) begin
+      return 1'b0;
+    end
+    if (gen_mode[stream] == GEN_STORM) begin
+      command = gen_items[stream] % 16 == 15;
+    end
+    else begin
+      command = gen_command_one_in[stream] != 0 && random_below(stream, gen_command_one_in[stream]) == 0;
+    end
+    gen_items[stream]++;
+    if (command) begin
+      item = make_command(source, random_below(stream, 100) < gen_quiet_percent[stream]);
+      return 1'b1;
+    end
+    destination = gen_destinations[stream][random_below(stream, gen_destinations[stream].size())];
+    item = make_record(source, destination);
+    return 1'b1;
+  endfunction
+
+  task automatic drive_stream(input int stream, input bit valid_now, output bit valid, inout logic [143:0] data);
+    logic [143:0] item;
+    valid = valid_now;
+    if (valid_now && !offered_taken[stream]) begin
+      return;
+    end
+    offered_taken[stream] = 1'b0;
+    valid = 1'b0;
+    case (gen_mode[stream])
+      GEN_QUEUE: begin
+        if (gen_queue[stream].size() != 0) begin
+          if (gen_wait[stream] < gen_gap[stream][0]) begin
+            gen_wait[stream]++;
+          end
+          else if (gen_queue[stream][0][143] && model.is_pending(stream, int'(gen_queue[stream][0][142:138]))) begin
+            // hold a command back while one of its source is pending
+          end
+          else begin
+            data = gen_queue[stream].pop_front();
+            void'(gen_gap[stream].pop_front());
+            gen_wait[stream] = 0;
+            valid = 1'b1;
+          end
+        end
+      end
+      GEN_RANDOM, GEN_STORM: begin
+        if (generate_item(stream, item)) begin
+          data = item;
+          valid = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  always @(negedge clk) begin
+    bit valid;
+    logic [143:0] data;
+    if (rst_n) begin
+      data = rec0_data;
+      drive_stream(0, rec0_valid, valid, data);
+      rec0_valid <= valid;
+      rec0_data <= data;
+      data = rec1_data;
+      drive_stream(1, rec1_valid, valid, data);
+      rec1_valid <= valid;
+      rec1_data <= data;
+    end
+  end
+
+  // ==========================================================================
+  // Egress ready and ack drivers
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    bit ready;
+    ready = random_below(2, 100) < ready_percent;
+    if (stall_every != 0 && cycle % stall_every < stall_length) begin
+      ready = 1'b0;
+    end
+    egr_ready <= rst_n && ready;
+
+    ack_valid <= 1'b0;
+    if (rst_n) begin
+      if (ack_mode == ACK_MANUAL && ack_manual.size() != 0) begin
+        ack_valid <= 1'b1;
+        ack_tag <= ack_manual.pop_front();
+      end
+      else if (ack_mode == ACK_AUTO && ack_queue.size() != 0 && random_below(3, 100) < ack_percent) begin
+        ack_valid <= 1'b1;
+        if (ack_corrupt_one_in != 0 && random_below(3, ack_corrupt_one_in) == 0) begin
+          if (random_below(3, 2) == 0 || ack_queue.size() < 2) begin
+            // Corrupted tag, far outside the window
+            ack_tag <= ack_queue[0] ^ 16'h8000;
+          end
+          else begin
+            // Lost ack: the next one acknowledges both
+            void'(ack_queue.pop_front());
+            ack_tag <= ack_queue.pop_front();
+          end
+        end
+        else begin
+          ack_tag <= ack_queue.pop_front();
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Monitor and scoreboard (sample at the rising edge)
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.cycle = cycle;
+
+    if (!rst_n) begin
+      // The first edge after an asynchronous assertion only starts the reset.
+      if (reset_edges > 0 || startup && cycle > 2) begin
+        if (rec0_ready || rec1_ready) begin
+          bench_fail("a record stream is ready while rst_n is low");
+        end
+        if (egr_valid) begin
+          bench_fail("egr_valid is high while rst_n is low");
+        end
+        if (rec0_done_valid || rec1_done_valid) begin
+          bench_fail("a done port is valid while rst_n is low");
+        end
+        if (pwr_agg_req) begin
+          bench_fail("pwr_agg_req is high while rst_n is low");
+        end
+      end
+      reset_edges++;
+      offered_taken[0] = 1'b0;
+      offered_taken[1] = 1'b0;
+      egress_held = 1'b0;
+    end
+    else begin
+      monitor_edge();
+    end
+  end
+
+  task automatic monitor_edge();
+    logic [15:0] tag;
+
+    // Sequence clearing after rst_n
+    if (cycle - release_cycle <= SEQUENCE_CLEAR && (rec0_ready || rec1_ready)) begin
+      bench_fail($sformatf("a record stream is ready %0d cycles after rst_n rose, before the %0d-row sequence clear",
+                           cycle - release_cycle, SEQUENCE_CLEAR));
+    end
+
+    // Completions
+    if (trace) begin
+      if (rec0_done_valid) begin
+        $display("trace cycle %0d: stream 0 done source %0d quiet %0d error %0d", cycle, rec0_done_src, rec0_done_quiet, rec0_done_error);
+      end
+      if (rec1_done_valid) begin
+        $display("trace cycle %0d: stream 1 done source %0d quiet %0d error %0d", cycle, rec1_done_src, rec1_done_quiet, rec1_done_error);
+      end
+      if (rec0_valid && rec0_ready && rec0_data[143]) begin
+        $display("trace cycle %0d: stream 0 accepts %s of source %0d", cycle, rec0_data[120] ? "quiet" : "fence", rec0_data[142:138]);
+      end
+      if (rec1_valid && rec1_ready && rec1_data[143]) begin
+        $display("trace cycle %0d: stream 1 accepts %s of source %0d", cycle, rec1_data[120] ? "quiet" : "fence", rec1_data[142:138]);
+      end
+    end
+    if (rec0_done_valid) begin
+      model.completion(0, int'(rec0_done_src), rec0_done_quiet, rec0_done_error);
+    end
+    if (rec1_done_valid) begin
+      model.completion(1, int'(rec1_done_src), rec1_done_quiet, rec1_done_error);
+    end
+
+    // Egress: a beat offered and not taken stays as it is
+    if (egress_held) begin
+      if (!egr_valid) begin
+        bench_fail("egr_valid fell before the beat was taken");
+      end
+      else if (egr_header != held_header || egr_data != held_data || egr_last != held_last) begin
+        bench_fail("egress beat changed before it was taken");
+      end
+    end
+    egress_held = egr_valid && !egr_ready;
+    held_header = egr_header;
+    held_data = egr_data;
+    held_last = egr_last;
+    if (egr_valid && egr_ready) begin
+      model.egress_beat(egr_header, egr_data, egr_last);
+      if (egr_last && ack_mode != ACK_MANUAL) begin
+        tag = header_tag(egr_header);
+        ack_queue.push_back(tag);
+      end
+    end
+
+    // Acks
+    if (ack_valid) begin
+      model.ack(ack_tag);
+    end
+
+    // Acceptance, stream 0 first
+    if (rec0_valid && rec0_ready) begin
+      accept(0, rec0_data);
+    end
+    if (rec1_valid && rec1_ready) begin
+      accept(1, rec1_data);
+    end
+    model.tick();
+    if (measure_on) begin
+      measure_cycles++;
+    end
+
+    // Regulator request
+    if (pwr_agg_req && !request_seen && (!request_allowed || isolated_run)) begin
+      bench_fail("pwr_agg_req rose although aggregation was not requested");
+    end
+    request_seen = pwr_agg_req;
+    if (regulator_early) begin
+      bench_fail("pwr_agg_req rose while pwr_agg_ok was still high from the previous request");
+    end
+    if (pwr_agg_ok) begin
+      model.power_good_cycles++;
+    end
+    if (pwr_agg_ok != power_good_seen) begin
+      power_good_changed = cycle;
+    end
+    power_good_seen = pwr_agg_ok;
+
+    if (model.errors >= error_limit) begin
+      bench_fail(model.first_error);
+    end
+  endtask
+
+  task automatic accept(input int stream, input logic [143:0] item);
+    offered_taken[stream] = 1'b1;
+    if (measure_on) begin
+      measure_items++;
+    end
+    if (item[143]) begin
+      model.accept_command(stream, item);
+    end
+    else begin
+      model.accept_record(stream, item, record_path);
+      if (measure_on) begin
+        measure_records++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, input bit immediate,
+                            output logic [31:0] read_data, output bit error);
+    bit timed_out;
+    bit aborted;
+    u_apb.transfer(write, address, data, immediate, read_data, error, timed_out, aborted);
+    if (timed_out) begin
+      bench_fail($sformatf("APB %s of 0x%03h saw no pready", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'h0, 1'b0, data, error);
+    if (error) begin
+      bench_fail($sformatf("APB read of 0x%03h ended with PSLVERR", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    if (address == REG_CONTROL) begin
+      request_allowed = data[0] ? 1'b1 : request_allowed;
+    end
+    apb_access(1'b1, address, data, 1'b0, ignored, error);
+    if (error) begin
+      bench_fail($sformatf("APB write of 0x%03h ended with PSLVERR", address));
+    end
+    if (address == REG_CONTROL && !data[0]) begin
+      request_allowed = 1'b0;
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      bench_fail($sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", name, data, value, mask));
+    end
+  endtask
+
+  // STATUS read; power_good must follow the regulator when it has been
+  // steady through the read.
+  task automatic read_status(output logic [31:0] status);
+    longint started;
+    started = cycle;
+    apb_read(REG_STATUS, status);
+    if (power_good_changed + 8 < started && status[STATUS_POWER_GOOD] != pwr_agg_ok) begin
+      bench_fail($sformatf("STATUS power_good is %0d, pwr_agg_ok has been %0d since cycle %0d",
+                           status[STATUS_POWER_GOOD], pwr_agg_ok, power_good_changed));
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < STATUS_POLLS; i++) begin
+      read_status(status);
+      if ((status & mask) == (value & mask)) begin
+        return;
+      end
+    end
+    bench_fail($sformatf("STATUS never showed %s (last 0x%08h)", what, status));
+  endtask
+
+  task automatic enable_aggregation(input logic [31:0] other);
+    record_path = PATH_EITHER;
+    apb_write(REG_CONTROL, other | 32'h1);
+    wait_status(32'h3, 32'h1, "aggregating and not busy after enable");
+    record_path = PATH_SLICE;
+  endtask
+
+  task automatic disable_aggregation(input logic [31:0] other);
+    record_path = PATH_EITHER;
+    apb_write(REG_CONTROL, other & ~32'h1);
+    wait_status(32'h3, 32'h0, "not aggregating and not busy after disable");
+    record_path = PATH_BYPASS;
+  endtask
+
+  // ==========================================================================
+  // Traffic control
+  // ==========================================================================
+
+  task automatic set_random(input int stream, input int low, input int high, input int command_one_in, input int quiet_percent,
+                            input int offer_percent);
+    gen_source_low[stream] = low;
+    gen_source_high[stream] = high;
+    gen_command_one_in[stream] = command_one_in;
+    gen_quiet_percent[stream] = quiet_percent;
+    gen_offer_percent[stream] = offer_percent;
+    gen_mode[stream] = GEN_RANDOM;
+  endtask
+
+  task automatic set_destinations(input int stream, input int list[$]);
+    gen_destinations[stream] = list;
+  endtask
+
+  // Destinations spread evenly over the slices
+  function automatic void spread_destinations(int count, output int list[$]);
+    int destination;
+    list.delete();
+    while (list.size() < count) begin
+      destination = random_below(4, DESTINATIONS);
+      if (slice_of(destination) == list.size() % SLICES) begin
+        list.push_back(destination);
+      end
+    end
+  endfunction
+
+  // Per slice, destinations in different descriptor banks
+  function automatic void slice_destinations(int per_slice, output int list[$]);
+    list.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < per_slice; k++) begin
+        list.push_back(destination_of(s, 16 * (k + 1) + 4 * s + k % 4));
+      end
+    end
+  endfunction
+
+  task automatic stop_traffic();
+    gen_mode[0] = GEN_QUEUE;
+    gen_mode[1] = GEN_QUEUE;
+    for (int i = 0; i < DRAIN_LIMIT; i++) begin
+      @(posedge clk);
+      if (!rec0_valid && !rec1_valid && gen_queue[0].size() == 0 && gen_queue[1].size() == 0) begin
+        return;
+      end
+    end
+    bench_fail("offered items were not accepted while stopping traffic");
+  endtask
+
+  task automatic wait_commands();
+    for (int i = 0; i < DRAIN_LIMIT; i++) begin
+      @(posedge clk);
+      if (model.pending_commands() == 0) begin
+        return;
+      end
+    end
+    model.finish();
+    bench_fail($sformatf("%0d fences or quiets still pending after %0d cycles (%0d records not out of egress); first: %s",
+                         model.pending_commands(), DRAIN_LIMIT, model.open_records(), model.first_error));
+  endtask
+
+  // Fence every source, then wait until every record has left and every
+  // batch is acknowledged.
+  task automatic drain();
+    stop_traffic();
+    ready_percent = 100;
+    stall_every = 0;
+    for (int s = 0; s < SOURCES; s++) begin
+      push_item(s / 16, make_command(s, 1'b0), 0);
+    end
+    wait_commands();
+    stop_traffic();
+    for (int i = 0; i < DRAIN_LIMIT; i++) begin
+      @(posedge clk);
+      if (model.open_records() == 0 && !egr_valid) begin
+        break;
+      end
+    end
+    settle_acks();
+  endtask
+
+  task automatic settle_acks();
+    ack_corrupt_one_in = 0;
+    if (ack_mode != ACK_MANUAL) begin
+      ack_mode = ACK_AUTO;
+    end
+    ack_percent = 100;
+    for (int i = 0; i < DRAIN_LIMIT; i++) begin
+      @(posedge clk);
+      if (ack_queue.size() == 0 && ack_manual.size() == 0 && !ack_valid) begin
+        return;
+      end
+    end
+    bench_fail("acks did not drain");
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] expected_failed;
+    drain();
+    wait_cycles(8);
+    expect_register(REG_ACK_ERRORS, 32'hFFFF_FFFF, {16'(model.ack_dropped), 16'(model.ack_skipped)}, "ACK_ERRORS");
+    expect_register(REG_OUTSTANDING, 32'h0000_FFFF, 32'(model.batches - model.acked), "OUTSTANDING");
+    expected_failed = model.drop_state == 2 ? model.failed_value : 32'h0;
+    expect_register(REG_FAILED, 32'hFFFF_FFFF, expected_failed, "FAILED");
+    model.finish();
+    if (model.errors != 0) begin
+      bench_fail(model.first_error);
+    end
+    if (failed) begin
+      return;
+    end
+    $display("run %s: %0d records accepted, %0d delivered, %0d lost, %0d batches (%0d bypass), %0d commands, worst empty fence %0d cycles",
+             test_name, model.records_accepted, model.records_delivered, model.records_lost, model.batches,
+             model.bypass_batches, model.commands_accepted, model.empty_fence_worst);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    prst_n = 1'b0;
+    wait_cycles(64);
+    @(negedge pclk);
+    prst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    reset_edges = 0;
+    startup = 1'b0;
+  endtask
+
+  task automatic wait_ready();
+    for (int i = 0; i < 2 * SEQUENCE_CLEAR + 100; i++) begin
+      @(posedge clk);
+      if (rec0_ready && rec1_ready) begin
+        return;
+      end
+    end
+    bench_fail("record streams never became ready after reset");
+  endtask
+
+  task automatic measure(input int cycles, output longint records, output longint items, output longint counted,
+                         output real start_ns, output real end_ns);
+    @(negedge clk);
+    start_ns = $realtime;
+    measure_cycles = 0;
+    measure_records = 0;
+    measure_items = 0;
+    measure_on = 1'b1;
+    repeat (cycles) @(negedge clk);
+    measure_on = 1'b0;
+    end_ns = $realtime;
+    records = measure_records;
+    items = measure_items;
+    counted = measure_cycles;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Sustained workload, then the fence storm
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int     list[$];
+    longint records;
+    longint items;
+    longint counted;
+    real    start_ns;
+    real    end_ns;
+    wait_ready();
+    enable_aggregation(32'h0);
+
+    // Both streams offered every cycle
+    spread_destinations(64, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 0, 0, 100);
+    set_random(1, 16, 31, 0, 0, 100);
+    wait_cycles(WORKLOAD_WARM);
+    measure(WORKLOAD_WINDOW, records, items, counted, start_ns, end_ns);
+    $display("FIGURE records_per_cycle %0.4f", real'(records) / real'(counted));
+    if (records < 2 * counted - 2) begin
+      bench_fail($sformatf("sustained window accepted %0d records in %0d cycles, expected at least 2 records per cycle",
+                           records, counted));
+    end
+
+    // Fence storm: one item in sixteen a fence on each stream
+    slice_destinations(STORM_DESTINATIONS, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    gen_mode[0] = GEN_STORM;
+    gen_mode[1] = GEN_STORM;
+    wait_cycles(STORM_WARM);
+    measure(STORM_WINDOW, records, items, counted, start_ns, end_ns);
+    $display("FIGURE storm_items_per_cycle %0.4f", real'(items) / real'(counted));
+    $display("FIGURE storm_start_ns %0.3f", start_ns);
+    $display("FIGURE storm_end_ns %0.3f", end_ns);
+    if (items < 2 * counted - 2) begin
+      bench_fail($sformatf("fence storm accepted %0d items in %0d cycles, expected at least 2 items per cycle", items, counted));
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One destination fed by both streams
+  // --------------------------------------------------------------------------
+
+  task automatic run_one_destination();
+    int     list[$];
+    longint records;
+    longint items;
+    longint counted;
+    real    start_ns;
+    real    end_ns;
+    int     bank;
+    int     first;
+    int     second;
+    int     rows[8];
+    int     worst;
+    int     latency;
+    int     other;
+    wait_ready();
+    enable_aggregation(32'h0);
+
+    // Full rate, both streams sharing sources so that pairs meet in one cycle
+    list = '{5};
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 7, 0, 0, 100);
+    set_random(1, 0, 7, 0, 0, 100);
+    wait_cycles(100);
+    measure(ONE_WINDOW, records, items, counted, start_ns, end_ns);
+    $display("one_destination records_per_cycle %0.4f", real'(records) / real'(counted));
+    if (records < 2 * counted - 2) begin
+      bench_fail($sformatf("one destination accepted %0d records in %0d cycles, expected 2 records per cycle", records, counted));
+    end
+
+    // Egress backpressure
+    ready_percent = 40;
+    wait_cycles(ONE_PRESSED);
+    ready_percent = 100;
+    stall_every = 64;
+    stall_length = 24;
+    wait_cycles(ONE_PRESSED / 2);
+    stall_every = 0;
+
+    // Paired appends to one descriptor bank of one slice, offset by one record
+    rows = '{0, 1, 10, 33, 62, 63, 7, 40};
+    for (int k = 0; k < 4; k++) begin
+      bank = k;
+      first = destination_of(k, 4 * rows[2 * k] + bank);
+      second = destination_of(k, 4 * rows[2 * k + 1] + bank);
+      stop_traffic();
+      push_item(0, make_record(1, first), 0);
+      wait_cycles(4);
+      list = '{first};
+      set_destinations(0, list);
+      list = '{second};
+      set_destinations(1, list);
+      set_random(0, 0, 7, 0, 0, 100);
+      set_random(1, 8, 15, 0, 0, 100);
+      measure(PAIR_CYCLES, records, items, counted, start_ns, end_ns);
+      $display("one_destination bank pair %0d and %0d (slice %0d, bank %0d) records_per_cycle %0.4f",
+               first, second, k, bank, real'(records) / real'(counted));
+    end
+
+    // Fence latency while one destination runs at full rate
+    stop_traffic();
+    list = '{5};
+    set_destinations(1, list);
+    set_random(1, 0, 7, 0, 0, 100);
+    worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      other = k == 0 ? destination_of(slice_of(5), buffer_of(5) ^ 8'h81) : destination_of(k, 8'(37 * k + 3));
+      push_item(0, make_record(20, other), 0);
+      push_item(0, make_command(20, 1'b0), 0);
+      while (!model.is_pending(0, 20)) begin
+        @(posedge clk);
+      end
+      latency = 0;
+      while (model.is_pending(0, 20)) begin
+        @(posedge clk);
+        latency++;
+        if (latency > DRAIN_LIMIT) begin
+          bench_fail("fence during one-destination traffic never completed");
+        end
+      end
+      worst = latency > worst ? latency : worst;
+    end
+    $display("one_destination worst fence latency %0d cycles (limit %0d)", worst, SWEEP_FENCE_LIMIT);
+    if (worst > SWEEP_FENCE_LIMIT) begin
+      bench_fail($sformatf("fence during one-destination traffic took %0d cycles, limit %0d", worst, SWEEP_FENCE_LIMIT));
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fences and quiets
+  // --------------------------------------------------------------------------
+
+  task automatic wait_queues();
+    for (int i = 0; i < DRAIN_LIMIT; i++) begin
+      @(posedge clk);
+      if (gen_queue[0].size() == 0 && gen_queue[1].size() == 0 && !rec0_valid && !rec1_valid) begin
+        return;
+      end
+    end
+    bench_fail("queued items were not accepted");
+  endtask
+
+  task automatic run_fences();
+    int list[$];
+    int spread[$];
+    wait_ready();
+    enable_aggregation(32'h0);
+    gen_mode[0] = GEN_QUEUE;
+    gen_mode[1] = GEN_QUEUE;
+
+    // A record behind its source's own fence or quiet waits
+    push_item(0, make_record(3, 100), 0);
+    push_item(0, make_command(3, 1'b0), 0);
+    push_item(0, make_record(3, 100), 0);
+    push_item(0, make_record(3, 200), 0);
+    push_item(1, make_record(19, 101), 0);
+    push_item(1, make_command(19, 1'b1), 0);
+    push_item(1, make_record(19, 101), 0);
+    wait_queues();
+    wait_commands();
+
+    // Empty fences while seven fences complete together
+    spread_destinations(8, spread);
+    for (int s = 1; s < 8; s++) begin
+      push_item(0, make_record(s, 300), 0);
+      push_item(1, make_record(16 + s, spread[s]), 0);
+    end
+    for (int s = 1; s < 8; s++) begin
+      push_item(0, make_command(s, 1'b0), 0);
+      push_item(1, make_command(16 + s, 1'b0), 0);
+    end
+    for (int burst = 0; burst < 12; burst++) begin
+      for (int s = 8; s < 16; s++) begin
+        push_item(0, make_command(s, 1'b0), s == 8 ? 8 : 0);
+        push_item(1, make_command(16 + s, 1'b0), s == 8 ? 5 : 0);
+      end
+    end
+    wait_queues();
+    wait_commands();
+
+    // The same with an empty fence offered every cycle until the seven are due
+    for (int s = 1; s < 8; s++) begin
+      push_item(0, make_record(s, spread[s]), 0);
+      push_item(1, make_record(16 + s, 300), 0);
+    end
+    for (int s = 1; s < 8; s++) begin
+      push_item(0, make_command(s, 1'b0), 0);
+      push_item(1, make_command(16 + s, 1'b0), 0);
+    end
+    for (int round = 0; round < 20; round++) begin
+      for (int s = 8; s < 16; s++) begin
+        push_item(0, make_command(s, 1'b0), 0);
+        push_item(1, make_command(16 + s, 1'b0), 0);
+      end
+    end
+    wait_queues();
+    wait_commands();
+
+    // Back-to-back fences of one source within one sweep pass
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        push_item(0, make_record(4, 400 + k), 0);
+      end
+      push_item(0, make_command(4, 1'b0), 0);
+      push_item(0, make_record(4, 4 * k + 1), 0);
+      push_item(0, make_command(4, 1'b0), 0);
+      push_item(0, make_record(4, 1020 - 4 * k), 0);
+      push_item(0, make_command(4, 1'b0), 0);
+      push_item(1, make_record(20, 4 * k + 2), 0);
+      push_item(1, make_command(20, 1'b0), 0);
+      push_item(1, make_record(20, 600 + 8 * k), 0);
+      push_item(1, make_command(20, 1'b0), 0);
+    end
+    wait_queues();
+    wait_commands();
+
+    // One source fenced on both streams in the same cycle
+    for (int k = 0; k < 6; k++) begin
+      push_item(0, make_record(9, spread[k]), 0);
+      push_item(1, make_record(9, spread[k + 1]), 0);
+      push_item(0, make_command(9, k % 2 == 1), 0);
+      push_item(1, make_command(9, 1'b0), 0);
+      wait_queues();
+      wait_commands();
+    end
+
+    // Random traffic with fences and quiets, slow and stopped acks
+    spread_destinations(32, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    ack_percent = 15;
+    set_random(0, 0, 15, 8, 50, 100);
+    set_random(1, 16, 31, 8, 50, 100);
+    wait_cycles(TRAFFIC_CYCLES / 2);
+    ack_mode = ACK_OFF;
+    wait_cycles(200);
+    ack_mode = ACK_AUTO;
+    ack_percent = 50;
+    wait_cycles(TRAFFIC_CYCLES / 4);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Aggregation off
+  // --------------------------------------------------------------------------
+
+  task automatic run_bypass();
+    int     list[$];
+    longint records;
+    longint items;
+    longint counted;
+    real    start_ns;
+    real    end_ns;
+    wait_ready();
+    record_path = PATH_BYPASS;
+    spread_destinations(64, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 24, 50, 100);
+    set_random(1, 16, 31, 24, 50, 100);
+    ready_percent = 90;
+    ack_percent = 70;
+    measure(TRAFFIC_CYCLES, records, items, counted, start_ns, end_ns);
+    $display("bypass records_per_cycle %0.4f", real'(records) / real'(counted));
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power-down and power-up with traffic and egress backpressure
+  // --------------------------------------------------------------------------
+
+  task automatic run_power_cycle();
+    int          list[$];
+    logic [143:0] item;
+    int unsigned ids[4];
+    longint      age;
+    longint      delivered;
+    bit          quick;
+    wait_ready();
+    record_path = PATH_BYPASS;
+
+    // Few pairs, so that records of one pair sit on both sides of each change
+    spread_destinations(8, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 3, 30, 50, 100);
+    set_random(1, 16, 19, 30, 50, 100);
+
+    // Bypass records pile up in the FIFO, then aggregation is enabled
+    ready_percent = 0;
+    wait_cycles(150);
+    ready_percent = 30;
+    enable_aggregation(32'h0);
+    ready_percent = 50;
+    wait_cycles(500);
+
+    // Disable in mid-traffic and enable again at once
+    record_path = PATH_EITHER;
+    apb_write(REG_CONTROL, 32'h0);
+    for (int i = 0; i < DRAIN_LIMIT && pwr_agg_req; i++) begin
+      @(posedge clk);
+    end
+    check(!pwr_agg_req, "pwr_agg_req never fell after aggregation was disabled");
+    quick = pwr_agg_ok;
+    enable_aggregation(32'h0);
+    $display("power_cycle re-enable requested while pwr_agg_ok was %0d", quick);
+    wait_cycles(300);
+
+    // Age sweep after power-up
+    drain();
+    apb_write(REG_AGE_LIMIT, AGE_TICKS);
+    gen_mode[0] = GEN_QUEUE;
+    for (int k = 0; k < 4; k++) begin
+      item = make_record(k + 1, destination_of(k, 50 + 9 * k));
+      ids[k] = id_of_payload(item[127:0]);
+      push_item(0, item, k == 0 ? 0 : 30);
+    end
+    wait_queues();
+    wait_cycles(AGE_TICKS * 16 + 16 + 128);
+    for (int k = 0; k < 4; k++) begin
+      delivered = model.delivered_cycle(ids[k]);
+      age = delivered - model.accepted_cycle(ids[k]);
+      if (delivered < 0) begin
+        bench_fail($sformatf("record %0d was not sealed by the age sweep within %0d cycles", ids[k], AGE_TICKS * 16 + 16 + 128));
+      end
+      if (age > AGE_TICKS * 16 + 16 + 128) begin
+        bench_fail($sformatf("record %0d left %0d cycles after acceptance, later than %0d cycles for an age limit of %0d ticks",
+                             ids[k], age, AGE_TICKS * 16 + 16 + 128, AGE_TICKS));
+      end
+      if (age < (AGE_TICKS - 1) * 16) begin
+        bench_fail($sformatf("record %0d left %0d cycles after acceptance, before its age of %0d ticks", ids[k], age, AGE_TICKS));
+      end
+      $display("power_cycle age sweep: record %0d left %0d cycles after acceptance", ids[k], age);
+    end
+    apb_write(REG_AGE_LIMIT, 32'h0);
+
+    // Power-down in mid-traffic with backpressure
+    set_random(0, 0, 3, 30, 50, 100);
+    set_random(1, 16, 19, 30, 50, 100);
+    ready_percent = 60;
+    wait_cycles(300);
+    disable_aggregation(32'h0);
+    wait_cycles(100);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Regulator drop with a pending quiet
+  // --------------------------------------------------------------------------
+
+  task automatic run_regulator_drop();
+    int          list[$];
+    logic [31:0] failed;
+    logic [31:0] value;
+    int          victim;
+    wait_ready();
+    enable_aggregation(32'h0);
+    spread_destinations(32, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    ready_percent = 70;
+    wait_cycles(500);
+
+    // Three records of source 6 in a slice and a quiet for it
+    gen_source_low[0] = 7;
+    while (model.is_pending(0, 6)) begin
+      @(posedge clk);
+    end
+    gen_mode[0] = GEN_QUEUE;
+    for (int i = 0; i < 3; i++) begin
+      push_item(0, make_record(6, list[3]), 0);
+    end
+    push_item(0, make_command(6, 1'b1), 0);
+    for (int i = 0; i < DRAIN_LIMIT && !model.is_pending(0, 6); i++) begin
+      @(posedge clk);
+    end
+    check(model.is_pending(0, 6), "quiet of source 6 was not accepted");
+    set_random(0, 7, 15, 16, 50, 100);
+    wait_cycles(3);
+
+    // Drop of power-good
+    @(negedge clk);
+    regulator_fault = 1'b1;
+    record_path = PATH_EITHER;
+    model.regulator_drop();
+    $display("regulator_drop at %0.3f ns, cycle %0d", $realtime, cycle);
+    wait_cycles(2);
+    regulator_fault = 1'b0;
+    ready_percent = 100;
+    wait_cycles(300);
+    stop_traffic();
+    wait_cycles(100);
+    model.declare_lost();
+    disable_aggregation(32'h0);
+    wait_commands();
+
+    // FAILED names the sources whose records were lost
+    apb_read(REG_FAILED, failed);
+    model.failed_register(failed);
+    $display("regulator_drop FAILED 0x%08h, %0d records lost, sources that must be failed 0x%08h",
+             failed, model.records_lost, model.required_failed);
+    if (model.errors != 0) begin
+      bench_fail(model.first_error);
+    end
+
+    // Fences and quiets of a failed source report the error
+    victim = -1;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (failed[s] && victim < 0) begin
+        victim = s;
+      end
+    end
+    gen_mode[0] = GEN_QUEUE;
+    gen_mode[1] = GEN_QUEUE;
+    if (victim >= 0) begin
+      push_item(victim / 16, make_record(victim, list[1]), 0);
+      push_item(victim / 16, make_command(victim, 1'b0), 0);
+      push_item(victim / 16, make_command(victim, 1'b1), 0);
+      wait_queues();
+      wait_commands();
+    end
+
+    // Writing zero keeps the flags, writing ones clears them
+    apb_write(REG_FAILED, 32'h0);
+    apb_read(REG_FAILED, value);
+    check(value == failed, $sformatf("FAILED reads 0x%08h after writing zero, expected 0x%08h", value, failed));
+    apb_write(REG_FAILED, failed);
+    apb_read(REG_FAILED, value);
+    check(value == 32'h0, $sformatf("FAILED reads 0x%08h after writing its flags back", value));
+    model.failed_cleared();
+    if (victim >= 0) begin
+      push_item(victim / 16, make_command(victim, 1'b0), 0);
+      push_item(victim / 16, make_record(victim, list[2]), 0);
+      push_item(victim / 16, make_command(victim, 1'b1), 0);
+      wait_queues();
+      wait_commands();
+    end
+
+    // Drop while the slices are held in reset during enable
+    set_random(0, 0, 15, 16, 50, 50);
+    set_random(1, 16, 31, 16, 50, 50);
+    record_path = PATH_EITHER;
+    apb_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < DRAIN_LIMIT && !pwr_agg_ok; i++) begin
+      @(posedge clk);
+    end
+    check(pwr_agg_ok, "pwr_agg_ok never rose after the enable");
+    wait_cycles(6);
+    @(negedge clk);
+    regulator_fault = 1'b1;
+    model.regulator_drop();
+    $display("regulator_drop: second drop during enable at %0.3f ns", $realtime);
+    wait_cycles(2);
+    regulator_fault = 1'b0;
+    wait_cycles(200);
+    stop_traffic();
+    wait_cycles(100);
+    model.declare_lost();
+    disable_aggregation(32'h0);
+    wait_commands();
+    apb_read(REG_FAILED, failed);
+    model.failed_register(failed);
+    $display("regulator_drop: FAILED 0x%08h after the drop during enable, %0d records lost in all", failed, model.records_lost);
+    apb_write(REG_FAILED, failed);
+    expect_register(REG_FAILED, 32'hFFFF_FFFF, 32'h0, "FAILED after clearing");
+    model.failed_cleared();
+
+    // Aggregation again
+    enable_aggregation(32'h0);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    wait_cycles(300);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slices never powered
+  // --------------------------------------------------------------------------
+
+  task automatic run_isolated();
+    int list[$];
+    isolated_run = 1'b1;
+    wait_ready();
+    record_path = PATH_BYPASS;
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_register(REG_STATUS, 32'h3F, 32'h0, "STATUS");
+    spread_destinations(32, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 20, 50, 100);
+    set_random(1, 16, 31, 20, 50, 100);
+    ready_percent = 80;
+    ack_percent = 60;
+    wait_cycles(TRAFFIC_CYCLES / 2);
+    apb_write(REG_AGE_LIMIT, 32'h5);
+    expect_register(REG_AGE_LIMIT, 32'h7FF, 32'h5, "AGE_LIMIT");
+    wait_cycles(TRAFFIC_CYCLES / 2);
+    expect_register(REG_STATUS, 32'h3F, 32'h0, "STATUS");
+    check(!pwr_agg_ok, "regulator turned on in the isolated run");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_clk();
+    int          list[$];
+    logic [31:0] data;
+    bit          error;
+    wait_ready();
+    regulator_hold = 800;
+    enable_aggregation(32'h0);
+    spread_destinations(16, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    ready_percent = 70;
+    wait_cycles(400);
+
+    // Assert between clock edges
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b0;
+    reset_edges = 0;
+    $display("reset_clk: rst_n asserted at %0.3f ns", $realtime);
+    model.clear();
+    gen_mode[0] = GEN_IDLE;
+    gen_mode[1] = GEN_IDLE;
+    gen_queue[0].delete();
+    gen_queue[1].delete();
+    gen_gap[0].delete();
+    gen_gap[1].delete();
+    rec0_valid = 1'b0;
+    rec1_valid = 1'b0;
+    ack_queue.delete();
+    request_allowed = 1'b0;
+    record_path = PATH_BYPASS;
+
+    // Register access during reset fails and does nothing
+    wait_cycles(40);
+    apb_access(1'b1, REG_CONTROL, 32'h1, 1'b0, data, error);
+    check(error, "APB write during rst_n completed without PSLVERR");
+    apb_access(1'b1, REG_AGE_LIMIT, 32'h77, 1'b0, data, error);
+    check(error, "APB write during rst_n completed without PSLVERR");
+    apb_access(1'b0, REG_ID, 32'h0, 1'b0, data, error);
+    check(error, "APB read during rst_n completed without PSLVERR");
+    wait_cycles(20);
+
+    // Release, with a record and a register write in the first cycle after
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    rec0_data = make_record(0, list[0]);
+    rec0_valid = 1'b1;
+    rec1_data = make_record(16, list[0]);
+    rec1_valid = 1'b1;
+    offered_taken[0] = 1'b0;
+    offered_taken[1] = 1'b0;
+    apb_access(1'b1, REG_AGE_LIMIT, 32'h123, 1'b1, data, error);
+    $display("reset_clk: first APB write after rst_n ended with PSLVERR %0d", error);
+    expect_register(REG_AGE_LIMIT, 32'h7FF, error ? 32'h0 : 32'h123, "AGE_LIMIT after the first write following rst_n");
+    apb_write(REG_AGE_LIMIT, 32'h0);
+    expect_register(REG_CONTROL, 32'h3, 32'h0, "CONTROL after rst_n");
+    check(!pwr_agg_req, "pwr_agg_req is high after rst_n although CONTROL was only written during reset");
+    wait_ready();
+
+    // Aggregation again while power-good is still high from before
+    $display("reset_clk: enabling with pwr_agg_ok %0d", pwr_agg_ok);
+    enable_aggregation(32'h0);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    wait_cycles(400);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // prst_n alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_apb();
+    int          list[$];
+    logic [31:0] data;
+    bit          error;
+    bit          interrupted;
+    wait_ready();
+    enable_aggregation(32'h0);
+    apb_write(REG_AGE_LIMIT, 32'h7F0);
+    spread_destinations(32, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    ready_percent = 80;
+    wait_cycles(300);
+
+    // Assert during a read, between pclk edges
+    interrupted = 1'b0;
+    fork
+      begin
+        logic [31:0] ignored;
+        bit          failed;
+        bit          timed_out;
+        bit          aborted;
+        u_apb.transfer(1'b0, REG_STATUS, 32'h0, 1'b0, ignored, failed, timed_out, aborted);
+        interrupted = 1'b1;
+      end
+    join_none
+    #25.0;
+    prst_n = 1'b0;
+    u_apb.quit();
+    $display("reset_apb: prst_n asserted at %0.3f ns", $realtime);
+    wait_cycles(80);
+    wait (interrupted);
+
+    // Release, with a read in the first cycle after
+    @(negedge pclk);
+    prst_n = 1'b1;
+    apb_access(1'b0, REG_AGE_LIMIT, 32'h0, 1'b1, data, error);
+    check(!error, "first APB read after prst_n ended with PSLVERR");
+    check(data[10:0] == 11'h7F0, $sformatf("AGE_LIMIT reads 0x%03h after prst_n, expected 0x7F0", data[10:0]));
+    expect_register(REG_CONTROL, 32'h3, 32'h1, "CONTROL after prst_n");
+    expect_register(REG_STATUS, 32'h7, 32'h5, "STATUS after prst_n");
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+
+    // Unmapped and read-only addresses
+    apb_access(1'b0, REG_UNMAPPED, 32'h0, 1'b0, data, error);
+    check(error && data == 32'h0, $sformatf("read of unmapped 0x%03h gave PSLVERR %0d and 0x%08h", REG_UNMAPPED, error, data));
+    apb_access(1'b1, 12'hFFC, 32'hFFFF_FFFF, 1'b0, data, error);
+    check(error, "write of unmapped 0xFFC completed without PSLVERR");
+    apb_access(1'b1, REG_ID, 32'hFFFF_FFFF, 1'b0, data, error);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    wait_cycles(300);
+    apb_write(REG_AGE_LIMIT, 32'h0);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // March BIST of every macro
+  // --------------------------------------------------------------------------
+
+  task automatic run_bist();
+    int          list[$];
+    logic [31:0] status;
+    longint      started;
+    wait_ready();
+    enable_aggregation(32'h0);
+
+    // Slices on: every macro passes
+    started = cycle;
+    apb_write(REG_CONTROL, 32'h3);
+    wait_status(32'h10, 32'h10, "bist_done");
+    $display("bist: done after about %0d cycles", cycle - started);
+    read_status(status);
+    check(!status[STATUS_BIST_FAIL] && !status[STATUS_BIST_BUSY],
+          $sformatf("STATUS 0x%08h after BIST with slices on, expected bist_fail and bist_busy low", status));
+    expect_register(REG_BIST_RESULT, 32'h1FFF, 32'h0, "BIST_RESULT with slices on");
+    apb_write(REG_CONTROL, 32'h1);
+    wait_status(32'h18, 32'h0, "bist_done low after bist_start fell");
+
+    // Slices off: their result bits read failed
+    disable_aggregation(32'h0);
+    apb_write(REG_CONTROL, 32'h2);
+    wait_status(32'h10, 32'h10, "bist_done with slices off");
+    read_status(status);
+    check(status[STATUS_BIST_FAIL], $sformatf("STATUS 0x%08h after BIST with slices off, expected bist_fail", status));
+    expect_register(REG_BIST_RESULT, 32'h1FFF, 32'h1E00, "BIST_RESULT with slices off");
+    apb_write(REG_CONTROL, 32'h0);
+    wait_status(32'h18, 32'h0, "bist_done low after bist_start fell");
+
+    // Traffic after BIST
+    spread_destinations(16, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    wait_cycles(200);
+    enable_aggregation(32'h0);
+    wait_cycles(300);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ack errors
+  // --------------------------------------------------------------------------
+
+  task automatic run_ack_errors();
+    int list[$];
+    wait_ready();
+    record_path = PATH_BYPASS;
+    ack_mode = ACK_MANUAL;
+
+    // Twelve bypass batches, tags 0 to 11, and a quiet of their source
+    gen_mode[0] = GEN_QUEUE;
+    for (int i = 0; i < 12; i++) begin
+      push_item(0, make_record(1, 10 + i), 0);
+    end
+    push_item(0, make_command(1, 1'b1), 0);
+    wait_queues();
+    for (int i = 0; i < DRAIN_LIMIT && model.batches < 12; i++) begin
+      @(posedge clk);
+    end
+    check(model.batches == 12, "twelve bypass batches did not leave egress");
+    wait_cycles(20);
+    expect_register(REG_OUTSTANDING, 32'hFFFF, 32'd12, "OUTSTANDING before acks");
+
+    // One corrupted tag, then correct ones; a duplicate, a skip and a tag ahead
+    ack_manual = '{16'd0, 16'd1, 16'd2 ^ 16'h8000, 16'd3, 16'd3, 16'd7, 16'h4008};
+    settle_acks();
+    wait_cycles(20);
+    check(model.is_pending(0, 1), "quiet completed before its batch was acknowledged");
+    expect_register(REG_OUTSTANDING, 32'hFFFF, 32'd4, "OUTSTANDING after acks up to tag 7");
+    ack_manual = '{16'd8, 16'd9, 16'd10, 16'd11};
+    settle_acks();
+    wait_commands();
+    expect_register(REG_ACK_ERRORS, 32'hFFFF_FFFF, {16'd3, 16'd4}, "ACK_ERRORS");
+    expect_register(REG_OUTSTANDING, 32'hFFFF, 32'd0, "OUTSTANDING");
+    apb_write(REG_ACK_ERRORS, 32'h0);
+    expect_register(REG_ACK_ERRORS, 32'hFFFF_FFFF, 32'h0, "ACK_ERRORS after a write");
+    model.ack_skipped = 0;
+    model.ack_dropped = 0;
+
+    // Aggregated traffic with corrupted and lost acks
+    ack_mode = ACK_AUTO;
+    ack_percent = 60;
+    ack_corrupt_one_in = 10;
+    enable_aggregation(32'h0);
+    spread_destinations(32, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 12, 60, 100);
+    set_random(1, 16, 31, 12, 60, 100);
+    wait_cycles(TRAFFIC_CYCLES / 2);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Egress backpressure
+  // --------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    int list[$];
+    wait_ready();
+    enable_aggregation(32'h0);
+    spread_destinations(40, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 12, 40, 90);
+    set_random(1, 16, 31, 12, 40, 90);
+    ready_percent = 50;
+    stall_every = 300;
+    stall_length = 120;
+    ack_percent = 60;
+    wait_cycles(TRAFFIC_CYCLES);
+    stall_every = 0;
+    ready_percent = 20;
+    wait_cycles(300);
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #(real'(WATCHDOG_NS));
+    bench_fail($sformatf("watchdog: run did not finish within %0d ns", WATCHDOG_NS));
+  end
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    int unsigned seed;
+    logic [63:0] mixed;
+    seed = 32'h1234_5678;
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i < 6; i++) begin
+      mixed = scramble({32'(i), seed});
+      random_state[i] = mixed[31:0] | 32'h1;
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      gen_mode[stream] = GEN_IDLE;
+      gen_wait[stream] = 0;
+      gen_source_low[stream] = 16 * stream;
+      gen_source_high[stream] = 16 * stream + 15;
+      gen_command_one_in[stream] = 0;
+      gen_quiet_percent[stream] = 0;
+      gen_offer_percent[stream] = 100;
+      gen_items[stream] = 0;
+      offered_taken[stream] = 1'b0;
+    end
+    void'($value$plusargs("errors=%d", error_limit));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    power_on();
+    case (test_name)
+      "workload":        run_workload();
+      "one_destination": run_one_destination();
+      "fences":          run_fences();
+      "bypass":          run_bypass();
+      "power_cycle":     run_power_cycle();
+      "regulator_drop":  run_regulator_drop();
+      "isolated":        run_isolated();
+      "reset_clk":       run_reset_clk();
+      "reset_apb":       run_reset_apb();
+      "bist":            run_bist();
+      "ack_errors":      run_ack_errors();
+      "backpressure":    run_backpressure();
+      default:           bench_fail($sformatf("unknown run %s", test_name));
+    endcase
+  end
+
+endmodule
