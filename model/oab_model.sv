@@ -19,6 +19,11 @@ package oab_model;
   // discarded, because the drop reaches ingress through a synchronizer.
   localparam int DROP_GRACE_CYCLES  = 8;
 
+  // Records still in the ingress skid registers when the mode changes take
+  // the new path, so this many of the latest records of each stream may
+  // leave either way.
+  localparam int SKID_RECORDS       = 2;
+
   // An ack this close above the egressed tags could fall inside the window,
   // so the bench never sends one there as an out-of-window ack.
   localparam int ACK_UNSURE_SPAN    = 1024;
@@ -390,6 +395,22 @@ package oab_model;
 
       if (drop_state == 1) begin
         possible_failed[entry.source] = 1'b1;
+      end
+    endfunction
+
+    // Mode change: the latest records of each stream may take either path
+    function void mode_change();
+      int unsigned id;
+      int          left[2];
+      left[0] = SKID_RECORDS;
+      left[1] = SKID_RECORDS;
+      if (records.last(id)) begin
+        do begin
+          if (left[records[id].stream] > 0) begin
+            left[records[id].stream]--;
+            records[id].path = PATH_EITHER;
+          end
+        end while (records.prev(id) && (left[0] > 0 || left[1] > 0));
       end
     endfunction
 

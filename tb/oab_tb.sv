@@ -655,6 +655,7 @@ module oab_tb;
 
   task automatic enable_aggregation(input logic [31:0] other);
     record_path = PATH_EITHER;
+    model.mode_change();
     apb_write(REG_CONTROL, other | 32'h1);
     wait_status(32'h3, 32'h1, "aggregating and not busy after enable");
     record_path = PATH_SLICE;
@@ -662,6 +663,7 @@ module oab_tb;
 
   task automatic disable_aggregation(input logic [31:0] other);
     record_path = PATH_EITHER;
+    model.mode_change();
     apb_write(REG_CONTROL, other & ~32'h1);
     wait_status(32'h3, 32'h0, "not aggregating and not busy after disable");
     record_path = PATH_BYPASS;
@@ -734,9 +736,9 @@ module oab_tb;
   // Fence every source, then wait until every record has left and every
   // batch is acknowledged.
   task automatic drain();
-    stop_traffic();
     ready_percent = 100;
     stall_every = 0;
+    stop_traffic();
     for (int s = 0; s < SOURCES; s++) begin
       push_item(s / 16, make_command(s, 1'b0), 0);
     end
@@ -1144,6 +1146,7 @@ module oab_tb;
 
     // Disable in mid-traffic and enable again at once
     record_path = PATH_EITHER;
+    model.mode_change();
     apb_write(REG_CONTROL, 32'h0);
     for (int i = 0; i < DRAIN_LIMIT && pwr_agg_req; i++) begin
       @(posedge clk);
@@ -1290,6 +1293,7 @@ module oab_tb;
     set_random(0, 0, 15, 16, 50, 50);
     set_random(1, 16, 31, 16, 50, 50);
     record_path = PATH_EITHER;
+    model.mode_change();
     apb_write(REG_CONTROL, 32'h1);
     for (int i = 0; i < DRAIN_LIMIT && !pwr_agg_ok; i++) begin
       @(posedge clk);
@@ -1606,6 +1610,34 @@ module oab_tb;
     stall_every = 0;
     ready_percent = 20;
     wait_cycles(300);
+
+    // An empty fence right behind a fence that must wait, with the slices full
+    set_random(0, 0, 14, 0, 0, 100);
+    set_random(1, 16, 30, 0, 0, 100);
+    for (int k = 0; k < 6; k++) begin
+      ready_percent = 0;
+      wait_cycles(120);
+      ready_percent = 50;
+      wait_cycles(4 + 8 * k);
+      gen_mode[0] = GEN_QUEUE;
+      gen_mode[1] = GEN_QUEUE;
+      for (int stream = 0; stream < 2; stream++) begin
+        for (int s = 16 * stream; s < 16 * stream + 15; s++) begin
+          if (model.open_by_source[s].num() != 0 && !model.is_pending(stream, s)) begin
+            push_item(stream, make_command(s, 1'b0), 0);
+            break;
+          end
+        end
+        push_item(stream, make_command(16 * stream + 15, 1'b0), 0);
+      end
+      wait_queues();
+      ready_percent = 30;
+      gen_mode[0] = GEN_RANDOM;
+      gen_mode[1] = GEN_RANDOM;
+      wait_cycles(40);
+      ready_percent = 100;
+      wait_commands();
+    end
     final_checks();
   endtask
 
