@@ -331,7 +331,8 @@ module oab_ingress (
   // A fence or quiet whose source has no record in flight needs no seal token
   // or lane, so it leaves the input buffer past records of other sources, and
   // also while records are held for a power transition. Waiting behind them
-  // would break the bound on empty fences.
+  // would break the bound on empty fences. A command of another source that
+  // sits in the decode stage without slice credits does not hold it either.
   logic [1:0][1:0][4:0]  waiting_source;
   logic [1:0][1:0]       waiting_command;
   logic [1:0][1:0]       waiting_valid;
@@ -389,7 +390,7 @@ module oab_ingress (
                  || (accept_command[1] && (accept_command_source[1] == source));
 
       assign waiting_free[i][r] = waiting_valid[i][r] && waiting_command[i][r]
-                               && !(item_valid[i] && item_command[i])
+                               && !(go[i] && item_command[i])
                                && !own_ahead && !other_older && !other_command && !busy;
     end
 
