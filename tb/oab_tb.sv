@@ -25,6 +25,8 @@ module oab_tb;
   localparam int REGULATOR_RISE     = 120;
   localparam int REGULATOR_HOLD     = 150;
   localparam int AGE_TICKS          = 3;
+  localparam int RESET_PULSES       = 12;
+  localparam int SHARED_CYCLES      = 1500;
 
   // A fence sent during one-destination traffic completes within one sweep
   // pass of 64 rows plus the path through ingress, slice, arbiter and FIFO.
@@ -189,6 +191,8 @@ module oab_tb;
   int           gen_command_one_in[2];
   int           gen_quiet_percent[2];
   int           gen_offer_percent[2];
+  int           gen_command_low[2];
+  int           gen_command_high[2];
   longint       gen_items[2];
   bit           offered_taken[2];
   int unsigned  next_id = 1;
@@ -218,6 +222,12 @@ module oab_tb;
   logic         held_last = 1'b0;
   longint       power_good_changed = 0;
   logic         power_good_seen = 1'b0;
+
+  // Read in flight across a short rst_n pulse
+  logic [31:0]  pulse_read_data = 32'h0;
+  bit           pulse_read_error = 1'b0;
+  bit           pulse_read_timed_out = 1'b0;
+  bit           pulse_read_done = 1'b0;
 
   // Errors tolerated before the run stops, and a trace of commands (diagnosis only)
   int           error_limit = 1;
@@ -314,13 +324,17 @@ module oab_tb;
   // ==========================================================================
 
   function automatic int free_source(int stream);
+    return free_source_in(stream, gen_source_low[stream], gen_source_high[stream]);
+  endfunction
+
+  function automatic int free_source_in(int stream, int low, int high);
     int span;
     int start;
     int source;
-    span = gen_source_high[stream] - gen_source_low[stream] + 1;
+    span = high - low + 1;
     start = random_below(stream, span);
     for (int i = 0; i < span; i++) begin
-      source = gen_source_low[stream] + (start + i) % span;
+      source = low + (start + i) % span;
       if (!model.is_pending(stream, source)) begin
         return source;
       end
@@ -345,6 +359,14 @@ module oab_tb;
     end
     else begin
       command = gen_command_one_in[stream] != 0 && random_below(stream, gen_command_one_in[stream]) == 0;
+    end
+
+    // Commands may come from a source range of their own
+    if (command && gen_command_low[stream] >= 0) begin
+      source = free_source_in(stream, gen_command_low[stream], gen_command_high[stream]);
+      if (source < 0) begin
+        return 1'b0;
+      end
     end
     gen_items[stream]++;
     if (command) begin
@@ -834,6 +856,51 @@ module oab_tb;
     counted = measure_cycles;
   endtask
 
+  // Everything in flight is discarded when rst_n asserts
+  task automatic assert_clk_reset();
+    rst_n = 1'b0;
+    reset_edges = 0;
+    model.clear();
+    gen_mode[0] = GEN_IDLE;
+    gen_mode[1] = GEN_IDLE;
+    gen_queue[0].delete();
+    gen_queue[1].delete();
+    gen_gap[0].delete();
+    gen_gap[1].delete();
+    rec0_valid = 1'b0;
+    rec1_valid = 1'b0;
+    ack_queue.delete();
+    request_allowed = 1'b0;
+    record_path = PATH_BYPASS;
+  endtask
+
+  // A read of ID with a short rst_n pulse delay_ns after its setup phase
+  // starts. The read may end with PSLVERR, but one that completes without
+  // it returns ID.
+  task automatic reset_during_read(input real delay_ns, input int width, output bit error);
+    pulse_read_done = 1'b0;
+    fork
+      begin
+        bit aborted;
+        u_apb.transfer(1'b0, REG_ID, 32'h0, 1'b0, pulse_read_data, pulse_read_error, pulse_read_timed_out, aborted);
+        pulse_read_done = 1'b1;
+      end
+    join_none
+    @(negedge pclk);
+    #(delay_ns);
+    assert_clk_reset();
+    repeat (width) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait (pulse_read_done);
+    error = pulse_read_error;
+    check(!pulse_read_timed_out, "APB read of ID across a rst_n pulse saw no pready");
+    check(pulse_read_error || pulse_read_data == ID_VALUE,
+          $sformatf("APB read of ID across a %0d-cycle rst_n pulse %0.1f ns into the transfer returned 0x%08h without PSLVERR",
+                    width, delay_ns, pulse_read_data));
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1074,6 +1141,31 @@ module oab_tb;
       wait_commands();
     end
 
+    // Both streams share sources and a few destinations under egress
+    // backpressure, so that commands are taken past stalled records and
+    // puts of one pair meet on the two streams
+    spread_destinations(4, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    for (int stream = 0; stream < 2; stream++) begin
+      gen_command_low[stream] = 0;
+      gen_command_high[stream] = 11;
+    end
+    set_random(0, 0, 3, 3, 50, 100);
+    set_random(1, 0, 3, 3, 50, 100);
+    ready_percent = 30;
+    stall_every = 97;
+    stall_length = 40;
+    wait_cycles(SHARED_CYCLES);
+    ready_percent = 100;
+    stall_every = 0;
+    stop_traffic();
+    for (int stream = 0; stream < 2; stream++) begin
+      gen_command_low[stream] = -1;
+      gen_command_high[stream] = -1;
+    end
+    wait_commands();
+
     // Random traffic with fences and quiets, slow and stopped acks
     spread_destinations(32, list);
     set_destinations(0, list);
@@ -1094,6 +1186,32 @@ module oab_tb;
   // Aggregation off
   // --------------------------------------------------------------------------
 
+  // An empty fence queued behind records of its own stream, while egress is
+  // stopped and the other stream's input buffer is full. It still completes
+  // within the empty-fence bound.
+  task automatic fence_behind_full(input int full, input int ahead);
+    int other;
+    other = 1 - full;
+    drain();
+    gen_mode[0] = GEN_QUEUE;
+    gen_mode[1] = GEN_QUEUE;
+    ready_percent = 0;
+    for (int i = 0; i < 80; i++) begin
+      push_item(full, make_record(16 * full + 1, 40 + i % 8), 0);
+    end
+    wait_cycles(150);
+    for (int i = 0; i < ahead; i++) begin
+      push_item(other, make_record(16 * other + 2, 60 + i), 0);
+    end
+    push_item(other, make_command(16 * other + 12, 1'b0), 0);
+    wait_cycles(40);
+    check(!model.is_pending(other, 16 * other + 12),
+          $sformatf("empty fence behind %0d records on stream %0d did not complete while stream %0d was full", ahead, other, full));
+    ready_percent = 100;
+    wait_queues();
+    wait_commands();
+  endtask
+
   task automatic run_bypass();
     int     list[$];
     longint records;
@@ -1112,6 +1230,11 @@ module oab_tb;
     ack_percent = 70;
     measure(TRAFFIC_CYCLES, records, items, counted, start_ns, end_ns);
     $display("bypass records_per_cycle %0.4f", real'(records) / real'(counted));
+
+    // Empty fences at the head and the tail of the input buffer
+    for (int k = 0; k < 4; k++) begin
+      fence_behind_full(k % 2, 1 + k / 2);
+    end
     final_checks();
   endtask
 
@@ -1362,6 +1485,7 @@ module oab_tb;
     int          list[$];
     logic [31:0] data;
     bit          error;
+    int          refused;
     wait_ready();
     regulator_hold = 800;
     enable_aggregation(32'h0);
@@ -1376,21 +1500,8 @@ module oab_tb;
     // Assert between clock edges
     @(posedge clk);
     #(period_ns / 3.0);
-    rst_n = 1'b0;
-    reset_edges = 0;
+    assert_clk_reset();
     $display("reset_clk: rst_n asserted at %0.3f ns", $realtime);
-    model.clear();
-    gen_mode[0] = GEN_IDLE;
-    gen_mode[1] = GEN_IDLE;
-    gen_queue[0].delete();
-    gen_queue[1].delete();
-    gen_gap[0].delete();
-    gen_gap[1].delete();
-    rec0_valid = 1'b0;
-    rec1_valid = 1'b0;
-    ack_queue.delete();
-    request_allowed = 1'b0;
-    record_path = PATH_BYPASS;
 
     // Register access during reset fails and does nothing
     wait_cycles(40);
@@ -1426,6 +1537,22 @@ module oab_tb;
     set_random(0, 0, 15, 16, 50, 100);
     set_random(1, 16, 31, 16, 50, 100);
     wait_cycles(400);
+
+    // Short pulses in mid-traffic, each during a read of ID, stepped over
+    // the request and acknowledge of the handshake
+    refused = 0;
+    for (int k = 0; k < RESET_PULSES; k++) begin
+      set_random(0, 0, 15, 16, 50, 100);
+      set_random(1, 16, 31, 16, 50, 100);
+      wait_cycles(40 + 17 * k);
+      reset_during_read(16.0 + 2.0 * k, 1 + k % 3, error);
+      refused += int'(error);
+      wait_ready();
+    end
+    $display("reset_clk: %0d of %0d reads of ID across a rst_n pulse ended with PSLVERR", refused, RESET_PULSES);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    wait_cycles(200);
     final_checks();
   endtask
 
@@ -1671,6 +1798,8 @@ module oab_tb;
       gen_command_one_in[stream] = 0;
       gen_quiet_percent[stream] = 0;
       gen_offer_percent[stream] = 100;
+      gen_command_low[stream] = -1;
+      gen_command_high[stream] = -1;
       gen_items[stream] = 0;
       offered_taken[stream] = 1'b0;
     end

@@ -252,6 +252,7 @@ module oab_ingress (
   logic [1:0]         command_in_flight;
   logic [1:0]         record_in_flight;
   logic [1:0]         source_stall;
+  logic [1:0]         skid_older;
   logic [1:0]         nonempty;
   logic [1:0][3:0]    target;
   logic [1:0]         credit_ok;
@@ -278,7 +279,14 @@ module oab_ingress (
                                || (accept_command[1] && (accept_command_source[1] == item_source[i]));
     assign record_in_flight[i]  = |((accept_record[0] | accept_record[1]) & item_source_select[i]);
 
-    assign source_stall[i] = pending_hit[i] || command_in_flight[i];
+    // An older item of the same source may still wait in the other stream's
+    // input buffer, behind an item that is stalled for another source
+    assign skid_older[i] = (head_valid[1-i] && (head_data[1-i][142:138] == item_source[i])
+                            && (item_order[i] > {1'b0, item_valid[1-i]}))
+                        || (tail_valid[1-i] && (tail_data[1-i][142:138] == item_source[i])
+                            && (item_order[i] > ({1'b0, item_valid[1-i]} + 2'd1)));
+
+    assign source_stall[i] = pending_hit[i] || command_in_flight[i] || skid_older[i];
   end
 
   assign nonempty[0] = |(count_nonzero & item_source_select[0]) || record_in_flight[0];
