@@ -20,12 +20,23 @@ sdc  = ["constraints/oab_top_func_iso.sdc"]
 name = "shift"
 sdc  = ["constraints/oab_top_shift.sdc"]
 
+# Scan ports outside shift
+# The scan inputs still reach flops through the scan multiplexers, so they
+# keep the record streams' budgets in the functional modes.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "func_iso"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 # Hardened slice
 [[macro]]
 name = "oab_slice"
 lef  = "build/oab_slice/views/oab_slice.lef"
 gds  = "build/oab_slice/final.gds"
-lib  = { slow = "build/oab_slice/views/oab_slice_slow.lib", fast = "build/oab_slice/views/oab_slice_fast.lib" }
+lib  = { slow = "build/oab_slice/views/oab_slice_slow.lib", typical = "build/oab_slice/views/oab_slice_typ.lib", fast = "build/oab_slice/views/oab_slice_fast.lib" }
 
 # Memories of both levels
 [[macro]]

@@ -188,7 +188,9 @@ module oab_power (
       mark_failed          <= 1'b0;
       aggregate_clear      <= 1'b0;
     end else begin
-      clamp_register       <= (next_state != ON) && (next_state != DISABLE_FLUSH);
+      // The clamps open one cycle after the slice reset releases, so slice
+      // outputs leave reset behind the clamps, and both close in the same cycle
+      clamp_register       <= ((next_state != ON) && (next_state != DISABLE_FLUSH)) || slice_reset_register;
       slice_reset_register <= (next_state != ON) && (next_state != DISABLE_FLUSH);
       request_register     <= (next_state == ENABLE_WAIT_HIGH) || (next_state == ENABLE_RESET)
                            || (next_state == ON) || (next_state == DISABLE_FLUSH);

@@ -1,0 +1,7 @@
+# ============================================================================
+# supplies.tcl
+# Supply connection check of the slice
+# ============================================================================
+
+source $::env(OAB_ROOT)/flow/gates.tcl
+gate_supplies VDD_AGG VSS

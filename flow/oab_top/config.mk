@@ -1,0 +1,47 @@
+# ============================================================================
+# config.mk
+# Flow settings of the oab_top level
+# ============================================================================
+
+export DESIGN_NAME          = oab_top
+export DESIGN_NICKNAME      = oab_top
+export OAB_ROOT            ?= $(CURDIR)
+export OAB_FLOW             = $(OAB_ROOT)/flow/oab_top
+
+include $(OAB_ROOT)/flow/common.mk
+
+# ----------------------------------------------------------------------------
+# Sources and macros
+# ----------------------------------------------------------------------------
+
+# The slice is a black box of the top, known by its Liberty view alone.
+TOP_RTL                    ?= $(sort $(wildcard $(OAB_ROOT)/rtl/lib/*.sv)) \
+                              $(sort $(wildcard $(OAB_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES        = $(TOP_RTL)
+export SDC_FILE             = $(OAB_ROOT)/constraints/oab_top_func.sdc
+
+SLICE_VIEWS                ?= $(OAB_ROOT)/build/oab_slice/views
+export MACRO_LEFS           = $(MACRO_LEF_DIR)/fakeram_256x64.lef \
+                              $(MACRO_LEF_DIR)/fakeram7_64x256.lef \
+                              $(MACRO_LEF_DIR)/fakeregfile_64x64.lef \
+                              $(SLICE_VIEWS)/oab_slice.lef
+MEMORY_LIBS                 = $(MACRO_LIB_DIR)/fakeram_256x64.lib \
+                              $(MACRO_LIB_DIR)/fakeram7_64x256.lib \
+                              $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
+export MACRO_LIBS           = $(MEMORY_LIBS) $(SLICE_VIEWS)/oab_slice_slow.lib
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/oab_slice_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/oab_slice_fast.lib
+export TYP_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/oab_slice_typ.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HIERARCHICAL   = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER    = M7
