@@ -162,12 +162,32 @@ TOP_RTL        ?= $(sort $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv))
 TOP_SETTINGS   := flow/common.mk flow/oab_top/config.mk flow/synth_attributes.tcl
 TOP_SDC        := constraints/oab_top_func.sdc constraints/oab_top_func_iso.sdc \
                   constraints/oab_top_shift.sdc
+TOP_VIEWS      := $(SLICE_VIEWS)/oab_slice.lef $(SLICE_VIEWS)/oab_slice_slow.lib \
+                  $(SLICE_VIEWS)/oab_slice_fast.lib $(SLICE_VIEWS)/oab_slice_typ.lib
+
+# The top reads the slice's published views. make builds them only when they
+# are absent, so slice work in progress never rebuilds the slice from here,
+# and the floorplan stamp reruns the top whenever the views' content changes.
+TOP_VIEW_PREREQUISITE := $(if $(wildcard $(SLICE_VIEWS)/oab_slice.lef),,$(SLICE_VIEWS)/oab_slice.lef)
+
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SETTINGS)
 TOP_SDC_INPUTS := $(TOP_SDC) constraints/oab_top_interfaces.sdc flow/sdc_gate.tcl flow/gates.tcl
+TOP_FLOORPLAN_INPUTS := $(TOP_SETTINGS) $(TOP_VIEWS) \
+                    flow/oab_top/scan.tcl flow/oab_top/floorplan.tcl \
+                    flow/oab_top/pins.tcl flow/oab_top/macros.tcl \
+                    flow/oab_top/pdn.tcl flow/oab_top/supplies.tcl flow/gates.tcl \
+                    scripts/scan_swap.tcl
+TOP_GP_INPUTS  := $(TOP_SETTINGS) flow/oab_top/stitch.tcl flow/oab_top/place.tcl \
+                    flow/gates.tcl scripts/scan_stitch.tcl
+TOP_PLACE_INPUTS := $(TOP_SETTINGS)
 
-.PHONY: top-synth clean-top
+.PHONY: top-synth top-floorplan top-gp top-place top-timing top-check top-early \
+        top-picture clean-top
 
 top-synth: $(TOP)/synth.v $(TOP)/sdc_gate.log
+top-floorplan: $(TOP)/floorplan.odb
+top-gp: $(TOP)/global_place.odb
+top-place: $(TOP)/placed.odb
 
 $(TOP_STAMPS)/synth.stamp: FORCE
 	@$(call stamp,$@) $(TOP_SYNTH_INPUTS)
@@ -175,8 +195,17 @@ $(TOP_STAMPS)/synth.stamp: FORCE
 $(TOP_STAMPS)/sdc.stamp: FORCE
 	@$(call stamp,$@) $(TOP_SDC_INPUTS)
 
+$(TOP_STAMPS)/floorplan.stamp: FORCE
+	@$(call stamp,$@) $(TOP_FLOORPLAN_INPUTS)
+
+$(TOP_STAMPS)/gp.stamp: FORCE
+	@$(call stamp,$@) $(TOP_GP_INPUTS)
+
+$(TOP_STAMPS)/place.stamp: FORCE
+	@$(call stamp,$@) $(TOP_PLACE_INPUTS)
+
 # Synthesis against the slice's timing views
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.stamp $(SLICE_VIEWS)/oab_slice.lef
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.stamp $(TOP_VIEW_PREREQUISITE)
 	$(call orfs,oab_top) do-yosys-canonicalize do-yosys
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/sdc.stamp
@@ -193,6 +222,46 @@ $(TOP)/sdc_gate.log: $(TOP_RESULTS)/1_synth.odb
 	done > $@.tmp
 	mv $@.tmp $@
 
+# Floorplan: scan flops, outline, pins, slices and memories, keep-out, taps,
+# power grid
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/sdc_gate.log $(TOP_STAMPS)/floorplan.stamp
+	$(call orfs,oab_top) do-2_1_floorplan do-2_2_floorplan_macro \
+	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(TOP)/floorplan.odb: $(TOP_RESULTS)/2_floorplan.odb
+	cp $< $@
+
+# Global placement and scan stitching
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/gp.stamp
+	$(call orfs,oab_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP)/global_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	cp $< $@
+
+# Repair and detailed placement
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/place.stamp
+	$(call orfs,oab_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP)/placed.odb: $(TOP_RESULTS)/3_place.odb
+	cp $< $@
+
+# Floorplan and scan targets of the placed top
+top-check: $(TOP)/global_place.odb
+	CHECK_LEVEL=oab_top CHECK_ODB=$(TOP)/global_place.odb \
+	CHECK_SETTINGS=flow/oab_top/config.mk CHECK_LIMITS=signoff/oab_top.limits.toml \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+
+top-timing: $(TOP)/placed.odb
+	$(call orfs,oab_top) RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing run > $(TOP)/timing.rpt
+
+top-early: $(TOP)/global_place.odb
+	signoff run signoff/oab_top.toml --early $(TOP)/global_place.odb
+
+top-picture: $(TOP)/placed.odb
+	OAB_PICTURE_ODB=$(TOP)/placed.odb OAB_PICTURE=$(TOP)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
 clean-top:
 	rm -rf $(TOP)
 
@@ -201,6 +270,7 @@ clean-top:
 # ============================================================================
 
 .PHONY: ci
-ci: slice-gp slice-check slice-early
+ci:
+	NUM_CORES=$(or $(NUM_CORES),4) scripts/ci.sh
 
 -include formal/model.mk
