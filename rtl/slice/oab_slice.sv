@@ -43,13 +43,16 @@ module oab_slice #(
   localparam int ROW_BITS = 8 - $clog2(DESC_BANKS);
 
   // Queue to append
-  logic [4:0]                          queue_count;
+  logic                                queue_small;
+  logic                                queue_three;
   logic                                queue_parity;
   logic [13:0]                         queue_third;
   logic [13:0]                         queue_fourth;
   logic [1:0]                          incoming_count;
   logic [13:0]                         incoming_first;
   logic [13:0]                         incoming_second;
+  logic                                incoming_lane0_valid;
+  logic [13:0]                         incoming_lane0;
   logic [127:0]                        even_record;
   logic [127:0]                        odd_record;
   logic [1:0]                          consume;
@@ -79,7 +82,7 @@ module oab_slice #(
   // Append to seal
   logic                                seal_room;
   logic [3:0][7:0]                     position_buffer;
-  logic [1:0][2:0]                     hold_query_slot;
+  logic [1:0][7:0]                     hold_query_slot;
   logic [1:0]                          hold_blocked;
   logic                                seal_possible;
   logic                                seal_valid;
@@ -116,12 +119,23 @@ module oab_slice #(
   logic [7:0][127:0]                   bist_ram_data;
   logic [DESC_BANKS-1:0][63:0]         bist_desc_data;
 
+  // Unit reset
+  logic                                unit_rst_n;
+
   // Chains are stitched after placement
   assign scan_out = 4'd0;
 
+  // The reset pin keeps only the boundary budget, so it is registered once
+  // before it reaches the units. The lane input registers still take the
+  // pin, so an item sent in the first cycle after release is kept.
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   oab_slice_queue u_queue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_rst_n),
+    .lane_rst_n      (rst_n),
     .scan_en         (scan_en),
     .in0_valid       (in0_valid),
     .in0_seal        (in0_seal),
@@ -134,13 +148,16 @@ module oab_slice #(
     .in1_buffer      (in1_buffer),
     .in1_record      (in1_record),
     .in_credit       (in_credit),
-    .count           (queue_count),
+    .count_small     (queue_small),
+    .count_three     (queue_three),
     .head_parity     (queue_parity),
     .third_item      (queue_third),
     .fourth_item     (queue_fourth),
     .incoming_count  (incoming_count),
     .incoming_first  (incoming_first),
     .incoming_second (incoming_second),
+    .incoming_lane0_valid (incoming_lane0_valid),
+    .incoming_lane0  (incoming_lane0),
     .even_record     (even_record),
     .odd_record      (odd_record),
     .consume         (consume)
@@ -150,16 +167,19 @@ module oab_slice #(
     .DESC_BANKS (DESC_BANKS)
   ) u_append (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (unit_rst_n),
     .scan_en                (scan_en),
     .bist_busy              (bist_select),
-    .queue_count            (queue_count),
+    .queue_small            (queue_small),
+    .queue_three            (queue_three),
     .queue_parity           (queue_parity),
     .queue_third            (queue_third),
     .queue_fourth           (queue_fourth),
     .incoming_count         (incoming_count),
     .incoming_first         (incoming_first),
     .incoming_second        (incoming_second),
+    .incoming_lane0_valid   (incoming_lane0_valid),
+    .incoming_lane0         (incoming_lane0),
     .even_record            (even_record),
     .odd_record             (odd_record),
     .consume                (consume),
@@ -209,7 +229,7 @@ module oab_slice #(
     .DESC_BANKS (DESC_BANKS)
   ) u_sweep (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (unit_rst_n),
     .scan_en                (scan_en),
     .flush                  (flush),
     .age_limit              (age_limit),
@@ -252,7 +272,7 @@ module oab_slice #(
 
   oab_slice_seal u_seal (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n),
     .scan_en            (scan_en),
     .bist_busy          (bist_select),
     .seal_possible      (seal_possible),
@@ -292,7 +312,7 @@ module oab_slice #(
     .DESC_BANKS (DESC_BANKS)
   ) u_bist (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (unit_rst_n),
     .bist_start           (bist_start),
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),

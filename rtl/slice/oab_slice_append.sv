@@ -12,13 +12,16 @@ module oab_slice_append #(
   input  logic                                scan_en,
   input  logic                                bist_busy,
 
-  input  logic [4:0]                          queue_count,
+  input  logic                                queue_small,
+  input  logic                                queue_three,
   input  logic                                queue_parity,
   input  logic [13:0]                         queue_third,
   input  logic [13:0]                         queue_fourth,
   input  logic [1:0]                          incoming_count,
   input  logic [13:0]                         incoming_first,
   input  logic [13:0]                         incoming_second,
+  input  logic                                incoming_lane0_valid,
+  input  logic [13:0]                         incoming_lane0,
   input  logic [127:0]                        even_record,
   input  logic [127:0]                        odd_record,
   output logic [1:0]                          consume,
@@ -57,7 +60,7 @@ module oab_slice_append #(
 
   input  logic                                seal_room,
   output logic [3:0][7:0]                     position_buffer,
-  output logic [1:0][2:0]                     hold_query_slot,
+  output logic [1:0][7:0]                     hold_query_slot,
   input  logic [1:0]                          hold_blocked,
   output logic                                seal_possible,
   output logic                                seal_valid,
@@ -83,6 +86,20 @@ module oab_slice_append #(
     logic [2:0] fill;
   } item_t;
 
+  // Next window for one count of taken items
+  typedef struct packed {
+    item_t      first;
+    item_t      second;
+    logic       pair;
+    logic [2:0] second_slot;
+    logic [7:0] first_select;
+    logic [7:0] second_select;
+  } window_t;
+
+  window_t [2:0] outcome;
+  window_t       next_window;
+  logic [2:0]    taken_select;
+
   // Fill counts, one per buffer
   logic [2:0]   fill [256];
   logic [255:0] lookup0_select;
@@ -104,15 +121,53 @@ module oab_slice_append #(
   item_t lookup0;
   item_t lookup1;
   item_t [3:0] position;
-  item_t [3:0] forwarded;
-  item_t next_first;
-  item_t next_second;
 
   logic       first_record;
   logic       second_record;
   logic       same_buffer;
-  logic       same_seen;
-  logic [2:0] position_same;
+
+  // Window pair, slots and lookups
+  logic [2:0]             position_same;
+  logic [2:0]             position_pair;
+  logic [3:0][2:0]        position_plus;
+  logic [3:0][7:0]        position_select;
+  logic [7:0]             lookup0_select_slot;
+  logic [7:0]             lookup1_select_slot;
+  logic [7:0]             first_slot_select;
+  logic [7:0]             second_slot_select;
+  logic [2:0]             lookup0_plus;
+  logic [2:0]             lookup1_plus;
+
+  // Lookup candidates: lane 0 and lane 1 items, queued third and fourth
+  logic [3:0]             lookup0_source;
+  logic [3:0]             lookup1_source;
+  logic [3:0][13:0]       candidate;
+  logic [3:0][15:0]       candidate_high;
+  logic [3:0][15:0]       candidate_low;
+  logic [3:0]             candidate_first;
+  logic [3:0]             candidate_second;
+  logic [3:0]             candidate_commit;
+  logic [3:0]             candidate_written0;
+  logic [3:0]             candidate_written1;
+  logic [15:0]            lookup0_high;
+  logic [15:0]            lookup0_low;
+  logic [15:0]            lookup1_high;
+  logic [15:0]            lookup1_low;
+  logic                   lookup0_written0;
+  logic                   lookup0_written1;
+  logic                   lookup1_written0;
+  logic                   lookup1_written1;
+  logic [2:0]             lookup0_match;
+  logic [2:0]             lookup1_match;
+  logic                   lookup_pair_same;
+  logic                   lookup1_zero;
+  logic                   first_second_same;
+  logic                   first_commit_same;
+  logic                   second_commit_same;
+  logic [3:0]             position_first;
+  logic [3:0]             position_second;
+  logic [3:0]             position_commit;
+
   logic [2:0] first_next_slot;
   logic [2:0] first_after_two;
   logic [2:0] second_next_slot;
@@ -199,6 +254,19 @@ module oab_slice_append #(
     return result;
   endfunction
 
+  // One-hot slot, and the slot a number of places on
+  function automatic logic [7:0] slot_select(input logic [2:0] slot);
+    return 8'd1 << slot;
+  endfunction
+
+  function automatic logic [7:0] slot_rotate(input logic [7:0] select, input int places);
+    logic [7:0] result;
+    for (int j = 0; j < 8; j++) begin
+      result[(j + places) % 8] = select[j];
+    end
+    return result;
+  endfunction
+
   function automatic item_t with_fill(input item_t item, input logic [2:0] fill_value);
     item_t result;
     result      = item;
@@ -216,48 +284,202 @@ module oab_slice_append #(
     return result;
   endfunction
 
+  // Every buffer compare and decode is made on each candidate, and the
+  // queue count and lane 0 valid only select among the results
+  assign candidate[0] = incoming_lane0;
+  assign candidate[1] = incoming_second;
+  assign candidate[2] = queue_third;
+  assign candidate[3] = queue_fourth;
+
   always_comb begin
-    case (queue_count)
-      5'd0, 5'd1, 5'd2: begin
-        lookup0 = unpack_item(incoming_first, incoming_count != 2'd0);
-        lookup1 = unpack_item(incoming_second, incoming_count == 2'd2);
-      end
-      5'd3: begin
-        lookup0 = unpack_item(queue_third, 1'b1);
-        lookup1 = unpack_item(incoming_first, incoming_count != 2'd0);
-      end
-      default: begin
-        lookup0 = unpack_item(queue_third, 1'b1);
-        lookup1 = unpack_item(queue_fourth, 1'b1);
-      end
-    endcase
-    lookup0_select = decode_buffer(lookup0.buffer);
-    lookup1_select = decode_buffer(lookup1.buffer);
+    for (int c = 0; c < 4; c++) begin
+      candidate_high[c]     = 16'd1 << candidate[c][7:4];
+      candidate_low[c]      = 16'd1 << candidate[c][3:0];
+      candidate_first[c]    = candidate[c][7:0] == first.buffer;
+      candidate_second[c]   = candidate[c][7:0] == second.buffer;
+      candidate_commit[c]   = candidate[c][7:0] == commit_buffer;
+      candidate_written0[c] = written_valid[0] && (candidate[c][7:0] == written_buffer[0]);
+      candidate_written1[c] = written_valid[1] && (candidate[c][7:0] == written_buffer[1]);
+    end
+  end
+
+  // Lookup 0 takes the first arriving item while two or fewer are queued,
+  // and lookup 1 the second arriving, the first arriving or the fourth
+  // queued. The first arriving item is lane 0's when lane 0 is valid.
+  assign lookup0_source[0] = queue_small && incoming_lane0_valid;
+  assign lookup0_source[1] = queue_small && !incoming_lane0_valid;
+  assign lookup0_source[2] = !queue_small;
+  assign lookup0_source[3] = 1'b0;
+  assign lookup1_source[0] = !queue_small && queue_three && incoming_lane0_valid;
+  assign lookup1_source[1] = queue_small || (queue_three && !incoming_lane0_valid);
+  assign lookup1_source[2] = 1'b0;
+  assign lookup1_source[3] = !queue_small && !queue_three;
+
+  // Each lookup's matches are {commit, second, first} buffer
+  always_comb begin
+    if (queue_small) begin
+      lookup0 = unpack_item(incoming_first, incoming_count != 2'd0);
+      lookup1 = unpack_item(incoming_second, incoming_count == 2'd2);
+    end else if (queue_three) begin
+      lookup0 = unpack_item(queue_third, 1'b1);
+      lookup1 = unpack_item(incoming_first, incoming_count != 2'd0);
+    end else begin
+      lookup0 = unpack_item(queue_third, 1'b1);
+      lookup1 = unpack_item(queue_fourth, 1'b1);
+    end
+
+    lookup0_high     = '0;
+    lookup0_low      = '0;
+    lookup1_high     = '0;
+    lookup1_low      = '0;
+    lookup0_written0 = 1'b0;
+    lookup0_written1 = 1'b0;
+    lookup1_written0 = 1'b0;
+    lookup1_written1 = 1'b0;
+    lookup0_match    = '0;
+    lookup1_match    = '0;
+    lookup1_zero     = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      lookup0_high     = lookup0_high | ({16{lookup0_source[c]}} & candidate_high[c]);
+      lookup0_low      = lookup0_low | ({16{lookup0_source[c]}} & candidate_low[c]);
+      lookup1_high     = lookup1_high | ({16{lookup1_source[c]}} & candidate_high[c]);
+      lookup1_low      = lookup1_low | ({16{lookup1_source[c]}} & candidate_low[c]);
+      lookup0_written0 = lookup0_written0 | (lookup0_source[c] && candidate_written0[c]);
+      lookup0_written1 = lookup0_written1 | (lookup0_source[c] && candidate_written1[c]);
+      lookup1_written0 = lookup1_written0 | (lookup1_source[c] && candidate_written0[c]);
+      lookup1_written1 = lookup1_written1 | (lookup1_source[c] && candidate_written1[c]);
+      lookup0_match    = lookup0_match |
+                         ({3{lookup0_source[c]}} & {candidate_commit[c], candidate_second[c], candidate_first[c]});
+      lookup1_match    = lookup1_match |
+                         ({3{lookup1_source[c]}} & {candidate_commit[c], candidate_second[c], candidate_first[c]});
+      lookup1_zero     = lookup1_zero | (lookup1_source[c] && (candidate[c][7:0] == 8'd0));
+    end
+
+    // Lookups 0 and 1 are the lane pair, the third queued and lane 0 or 1,
+    // or the third and fourth queued
+    if (queue_small) begin
+      lookup_pair_same = !incoming_lane0_valid || (candidate[0][7:0] == candidate[1][7:0]);
+    end else if (queue_three) begin
+      lookup_pair_same = incoming_lane0_valid ? (candidate[2][7:0] == candidate[0][7:0]) :
+                                                (candidate[2][7:0] == candidate[1][7:0]);
+    end else begin
+      lookup_pair_same = candidate[2][7:0] == candidate[3][7:0];
+    end
+
+    for (int b = 0; b < 256; b++) begin
+      lookup0_select[b] = lookup0_high[b / 16] && lookup0_low[b % 16];
+      lookup1_select[b] = lookup1_high[b / 16] && lookup1_low[b % 16];
+    end
     lookup0_stored = 3'd0;
     lookup1_stored = 3'd0;
     for (int b = 0; b < 256; b++) begin
       lookup0_stored = lookup0_stored | ({3{lookup0_select[b]}} & fill[b]);
       lookup1_stored = lookup1_stored | ({3{lookup1_select[b]}} & fill[b]);
     end
-    lookup0.fill = pending_fill(lookup0.buffer, lookup0_stored, written_valid, written_buffer, written_fill);
-    lookup1.fill = pending_fill(lookup1.buffer, lookup1_stored, written_valid, written_buffer, written_fill);
+
+    // Count with the update still waiting to be written
+    if (lookup0_written0) begin
+      lookup0.fill = written_fill[0];
+      lookup0_plus = written_fill[0] + 3'd1;
+    end else if (lookup0_written1) begin
+      lookup0.fill = written_fill[1];
+      lookup0_plus = written_fill[1] + 3'd1;
+    end else begin
+      lookup0.fill = lookup0_stored;
+      lookup0_plus = lookup0_stored + 3'd1;
+    end
+    if (lookup1_written0) begin
+      lookup1.fill = written_fill[0];
+      lookup1_plus = written_fill[0] + 3'd1;
+    end else if (lookup1_written1) begin
+      lookup1.fill = written_fill[1];
+      lookup1_plus = written_fill[1] + 3'd1;
+    end else begin
+      lookup1.fill = lookup1_stored;
+      lookup1_plus = lookup1_stored + 3'd1;
+    end
+    lookup0_select_slot = slot_select(lookup0.fill);
+    lookup1_select_slot = slot_select(lookup1.fill);
   end
+
+  assign first_second_same  = first.buffer == second.buffer;
+  assign first_commit_same  = first.buffer == commit_buffer;
+  assign second_commit_same = second.buffer == commit_buffer;
 
   // Positions 0 to 3 in arrival order
   always_comb begin
-    position[0] = first.valid ? first : lookup0;
+    position[0]        = first.valid ? first : lookup0;
+    position_plus[0]   = first.valid ? first.fill + 3'd1 : lookup0_plus;
+    position_select[0] = first.valid ? first_slot_select : lookup0_select_slot;
+    position_first[0]  = first.valid ? 1'b1 : lookup0_match[0];
+    position_second[0] = first.valid ? first_second_same : lookup0_match[1];
+    position_commit[0] = first.valid ? first_commit_same : lookup0_match[2];
     if (second.valid) begin
-      position[1] = second;
-      position[2] = lookup0;
-      position[3] = lookup1;
+      position_first[1]  = first_second_same;
+      position_first[2]  = lookup0_match[0];
+      position_first[3]  = lookup1_match[0];
+      position_second[1] = 1'b1;
+      position_second[2] = lookup0_match[1];
+      position_second[3] = lookup1_match[1];
+      position_commit[1] = second_commit_same;
+      position_commit[2] = lookup0_match[2];
+      position_commit[3] = lookup1_match[2];
+      position_same[0]   = first.valid ? first_second_same : lookup0_match[1];
+      position_same[1]   = lookup0_match[1];
+      position_same[2]   = lookup_pair_same;
+      position[1]        = second;
+      position[2]        = lookup0;
+      position[3]        = lookup1;
+      position_plus[1]   = second.fill + 3'd1;
+      position_plus[2]   = lookup0_plus;
+      position_plus[3]   = lookup1_plus;
+      position_select[1] = slot_select(second.fill);
+      position_select[2] = lookup0_select_slot;
+      position_select[3] = lookup1_select_slot;
     end else if (first.valid) begin
-      position[1] = lookup0;
-      position[2] = lookup1;
-      position[3] = '0;
+      position_first[1]  = lookup0_match[0];
+      position_first[2]  = lookup1_match[0];
+      position_first[3]  = first.buffer == 8'd0;
+      position_second[1] = lookup0_match[1];
+      position_second[2] = lookup1_match[1];
+      position_second[3] = second.buffer == 8'd0;
+      position_commit[1] = lookup0_match[2];
+      position_commit[2] = lookup1_match[2];
+      position_commit[3] = commit_buffer == 8'd0;
+      position_same[0]   = lookup0_match[0];
+      position_same[1]   = lookup_pair_same;
+      position_same[2]   = lookup1_zero;
+      position[1]        = lookup0;
+      position[2]        = lookup1;
+      position[3]        = '0;
+      position_plus[1]   = lookup0_plus;
+      position_plus[2]   = lookup1_plus;
+      position_plus[3]   = 3'd1;
+      position_select[1] = lookup0_select_slot;
+      position_select[2] = lookup1_select_slot;
+      position_select[3] = 8'd1;
     end else begin
-      position[1] = lookup1;
-      position[2] = '0;
-      position[3] = '0;
+      position_first[1]  = lookup1_match[0];
+      position_first[2]  = first.buffer == 8'd0;
+      position_first[3]  = first.buffer == 8'd0;
+      position_second[1] = lookup1_match[1];
+      position_second[2] = second.buffer == 8'd0;
+      position_second[3] = second.buffer == 8'd0;
+      position_commit[1] = lookup1_match[2];
+      position_commit[2] = commit_buffer == 8'd0;
+      position_commit[3] = commit_buffer == 8'd0;
+      position_same[0]   = lookup_pair_same;
+      position_same[1]   = lookup1_zero;
+      position_same[2]   = 1'b1;
+      position[1]        = lookup1;
+      position[2]        = '0;
+      position[3]        = '0;
+      position_plus[1]   = lookup1_plus;
+      position_plus[2]   = 3'd1;
+      position_plus[3]   = 3'd1;
+      position_select[1] = lookup1_select_slot;
+      position_select[2] = 8'd1;
+      position_select[3] = 8'd1;
     end
   end
 
@@ -267,16 +489,14 @@ module oab_slice_append #(
 
   assign first_record  = first.valid && !first.seal;
   assign second_record = second.valid && !second.seal;
-  assign same_buffer   = first_record && second_record && same_seen;
   assign first_slot    = first.fill;
-  assign second_slot   = same_buffer ? first.fill + 3'd1 : second.fill;
-  assign first_fills   = first_slot == 3'd7;
-  assign second_fills  = second_slot == 3'd7;
+  assign first_fills   = first_slot_select[7];
+  assign second_fills  = second_slot_select[7];
   assign first_bank    = first.buffer[BANK_BITS-1:0];
   assign second_bank   = second.buffer[BANK_BITS-1:0];
 
-  assign hold_query_slot[0] = first_slot;
-  assign hold_query_slot[1] = second_slot;
+  assign hold_query_slot[0] = first_slot_select;
+  assign hold_query_slot[1] = second_slot_select;
 
   // A sweep seal goes first and holds appends to its own buffer
   assign commit_accept = commit_request && seal_room && !bist_busy;
@@ -334,66 +554,99 @@ module oab_slice_append #(
   // Window refill with forwarded fill counts
   // --------------------------------------------------------------------------
 
-  // Buffer compares use registers, and the append decisions only select
+  // The next window is formed for every count of taken items, with the
+  // appends that count implies, so the append decision only selects.
+  // Buffer compares use registers.
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      logic first_buffer;
-      logic second_buffer;
-      logic commit_buffer_match;
-
-      first_buffer        = position[p].buffer == first.buffer;
-      second_buffer       = position[p].buffer == second.buffer;
-      commit_buffer_match = position[p].buffer == commit_buffer;
-
-      if (first_append && first_buffer) begin
-        forwarded[p] = with_fill(position[p], (same_buffer && second_append) ? first_after_two : first_next_slot);
-      end else if (second_append && !same_buffer && second_buffer) begin
-        forwarded[p] = with_fill(position[p], second_next_slot);
-      end else if (commit_accept && commit_buffer_match) begin
-        forwarded[p] = with_fill(position[p], 3'd0);
-      end else begin
-        forwarded[p] = position[p];
-      end
-    end
-
     for (int p = 0; p < 3; p++) begin
-      position_same[p] = position[p].buffer == position[p+1].buffer;
+      position_pair[p] = position_same[p] &&
+                         position[p].valid && !position[p].seal &&
+                         position[p+1].valid && !position[p+1].seal;
     end
 
     for (int p = 0; p < 4; p++) begin
       position_buffer[p] = position[p].buffer;
     end
-  end
 
-  always_comb begin
-    case (consume)
-      2'd0: begin
-        next_first  = forwarded[0];
-        next_second = forwarded[1];
-      end
-      2'd1: begin
-        next_first  = forwarded[1];
-        next_second = forwarded[2];
-      end
-      default: begin
-        next_first  = forwarded[2];
-        next_second = forwarded[3];
-      end
-    endcase
-  end
+    for (int taken = 0; taken < 3; taken++) begin
+      logic            first_writes;
+      logic            second_writes;
+      item_t [1:0]     item;
+      logic [2:0]      plus;
+      logic [2:0]      first_plus;
+      logic [1:0][7:0] select;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first  <= '0;
-      second <= '0;
-    end else begin
-      first  <= next_first;
-      second <= next_second;
+      first_writes  = (taken >= 1) && first_record;
+      second_writes = (taken == 2) && second_record;
+      first_plus    = 3'd0;
+
+      for (int k = 0; k < 2; k++) begin
+        int place;
+
+        place = taken + k;
+        if (first_writes && position_first[place]) begin
+          item[k]   = with_fill(position[place], (same_buffer && second_writes) ? first_after_two : first_next_slot);
+          plus      = (same_buffer && second_writes) ? first_slot + 3'd3 : first_slot + 3'd2;
+          select[k] = (same_buffer && second_writes) ? slot_rotate(first_slot_select, 2) :
+                                                       slot_rotate(first_slot_select, 1);
+        end else if (second_writes && !same_buffer && position_second[place]) begin
+          item[k]   = with_fill(position[place], second_next_slot);
+          plus      = second_slot + 3'd2;
+          select[k] = slot_rotate(second_slot_select, 1);
+        end else if (commit_accept && position_commit[place]) begin
+          item[k]   = with_fill(position[place], 3'd0);
+          plus      = 3'd1;
+          select[k] = 8'd1;
+        end else begin
+          item[k]   = position[place];
+          plus      = position_plus[place];
+          select[k] = position_select[place];
+        end
+        if (k == 0) begin
+          first_plus = plus;
+        end
+      end
+
+      // Two records of one buffer side by side take consecutive slots
+      outcome[taken].first         = item[0];
+      outcome[taken].second        = item[1];
+      outcome[taken].pair          = position_pair[taken];
+      outcome[taken].second_slot   = position_pair[taken] ? first_plus : item[1].fill;
+      outcome[taken].first_select  = select[0];
+      outcome[taken].second_select = position_pair[taken] ? slot_rotate(select[0], 1) : select[1];
     end
   end
 
+  assign taken_select[0] = !accept_first;
+  assign taken_select[1] = accept_first && !accept_second;
+  assign taken_select[2] = accept_second;
+
+  always_comb begin
+    next_window = '0;
+    for (int taken = 0; taken < 3; taken++) begin
+      next_window = next_window | ({$bits(window_t){taken_select[taken]}} & outcome[taken]);
+    end
+  end
+
+  // The pair flag and the second slot are registered with the window, and
+  // both slots also one-hot, so the hold lookups in the seal queue and the
+  // macro targets start from flops of their own
   always_ff @(posedge clk) begin
-    same_seen <= position_same[consume];
+    if (!rst_n) begin
+      first              <= '0;
+      second             <= '0;
+      same_buffer        <= 1'b0;
+      second_slot        <= 3'd0;
+      first_slot_select  <= 8'd1;
+      second_slot_select <= 8'd1;
+    end else begin
+      first              <= next_window.first;
+      second             <= next_window.second;
+      same_buffer        <= next_window.pair;
+      second_slot        <= next_window.second_slot;
+      first_slot_select  <= next_window.first_select;
+      second_slot_select <= next_window.second_select;
+    end
   end
 
   // Fill counts wrap from eight to zero, because a full buffer seals at once.
@@ -552,10 +805,10 @@ module oab_slice_append #(
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      first_targets[k]    = first_record && (first_slot == k[2:0]);
-      second_targets[k]   = second_record && (second_slot == k[2:0]);
-      macro_write_next[k] = (first_append && (first_slot == k[2:0])) ||
-                            (second_append && (second_slot == k[2:0]));
+      first_targets[k]    = first_record && first_slot_select[k];
+      second_targets[k]   = second_record && second_slot_select[k];
+      macro_write_next[k] = (first_append && first_slot_select[k]) ||
+                            (second_append && second_slot_select[k]);
     end
   end
 

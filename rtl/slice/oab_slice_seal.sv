@@ -19,7 +19,7 @@ module oab_slice_seal (
 
   input  logic [3:0][7:0]       position_buffer,
   input  logic [1:0]            consume,
-  input  logic [1:0][2:0]       hold_query_slot,
+  input  logic [1:0][7:0]       hold_query_slot,
   output logic [1:0]            hold_blocked,
 
   input  logic [7:0]            macro_busy,
@@ -107,6 +107,11 @@ module oab_slice_seal (
   logic [63:0]            head_header;
   logic [7:0]             head_destination;
   logic                   output_clock;
+  logic [511:0]           out_data_inverted;
+  logic [63:0]            out_header_inverted;
+  logic                   out_last_inverted;
+  logic                   out_valid_inverted;
+  logic                   out_request_inverted;
 
   logic [7:0]             entry_buffer_next [DEPTH];
   logic [DEPTH-1:0]       position_entry_hit [4];
@@ -130,7 +135,6 @@ module oab_slice_seal (
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      entry_slots[e]      = slot_mask(entry_count[e]);
       entry_all_issued[e] = &(entry_issued[e] | ~entry_slots[e]);
     end
   end
@@ -164,8 +168,20 @@ module oab_slice_seal (
   end
 
   always_ff @(posedge clk) begin
-    first_entry_hit  <= position_entry_hit[consume];
-    second_entry_hit <= position_entry_hit[consume + 2'd1];
+    case (consume)
+      2'd0: begin
+        first_entry_hit  <= position_entry_hit[0];
+        second_entry_hit <= position_entry_hit[1];
+      end
+      2'd1: begin
+        first_entry_hit  <= position_entry_hit[1];
+        second_entry_hit <= position_entry_hit[2];
+      end
+      default: begin
+        first_entry_hit  <= position_entry_hit[2];
+        second_entry_hit <= position_entry_hit[3];
+      end
+    endcase
   end
 
   // Appends wait until their slot has been read by every older seal, and
@@ -177,7 +193,7 @@ module oab_slice_seal (
       for (int e = 0; e < DEPTH; e++) begin
         if (entry_valid[e] && (q == 0 ? first_entry_hit[e] : second_entry_hit[e])) begin
           if ((!entry_sources_valid[e] && !entry_fetch_issued[e]) ||
-              (entry_slots[e][hold_query_slot[q]] && !entry_issued[e][hold_query_slot[q]])) begin
+              (|(hold_query_slot[q] & entry_slots[e] & ~entry_issued[e]))) begin
             hold_blocked[q] = 1'b1;
           end
         end
@@ -375,24 +391,33 @@ module oab_slice_seal (
     .gated_clock (output_clock)
   );
 
+  // Output registers hold the inverted value, because the kit's scan flop
+  // has only an inverted output. The pins are then driven without an
+  // inverter between the register and the output buffer.
   always_ff @(posedge output_clock) begin
-    out_data   <= beat_data;
-    out_header <= head_header;
-    out_last   <= release_head;
+    out_data_inverted   <= ~beat_data;
+    out_header_inverted <= ~head_header;
+    out_last_inverted   <= !release_head;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid    <= 1'b0;
-      out_request  <= 1'b0;
-      beat_pending <= 1'b0;
+      out_valid_inverted   <= 1'b1;
+      out_request_inverted <= 1'b1;
+      beat_pending         <= 1'b0;
     end else begin
-      out_valid    <= load_beat;
-      beat_pending <= next_beat_pending;
-      out_request  <= entry_valid[next_ungranted] && entry_sources_valid[next_ungranted] &&
-                      all_issued_next[next_ungranted];
+      out_valid_inverted   <= !load_beat;
+      beat_pending         <= next_beat_pending;
+      out_request_inverted <= !(entry_valid[next_ungranted] && entry_sources_valid[next_ungranted] &&
+                                all_issued_next[next_ungranted]);
     end
   end
+
+  assign out_data    = ~out_data_inverted;
+  assign out_header  = ~out_header_inverted;
+  assign out_last    = !out_last_inverted;
+  assign out_valid   = !out_valid_inverted;
+  assign out_request = !out_request_inverted;
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -450,6 +475,7 @@ module oab_slice_seal (
       if (!entry_valid[e] && (tail == e[1:0])) begin
         entry_buffer[e]        <= seal_buffer;
         entry_count[e]         <= seal_count;
+        entry_slots[e]         <= new_slots;
         entry_sources[e]       <= seal_sources;
         entry_sources_valid[e] <= seal_sources_valid;
         entry_fetch_issued[e]  <= 1'b0;
