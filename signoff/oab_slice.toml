@@ -42,6 +42,14 @@ name = "fakeram_256x128"
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# Top macros, which the top's bench around the slice needs
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 # Scan added after synthesis
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -31,6 +31,40 @@ output_ns = [0.0, 0.445]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# Clocks, resets and power control
+# These pins carry no port budget. The resets and the power-good are
+# asynchronous and bounded by set_max_delay, and the clocks are sources.
+[[timing.port]]
+name    = "clk"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = "pclk"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = "*rst_n"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = "pwr_*"
+modes   = ["func", "func_iso"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Every other port in scan shift
+# Both clocks run at 10 ns in shift, so every port gets the scan ports' budget.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 # Hardened slice
 [[macro]]
 name = "oab_slice"
