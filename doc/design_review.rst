@@ -5,7 +5,8 @@ diorite-oab design review
 The plan was reviewed by working concrete cases through it and through the requirements, step by
 step, in ordinary operation, in limits, errors and mode changes, and in its budgets and floorplan,
 and only faults that could be shown with a failing case were kept. Faults D1 to D15 came from the
-first pass, and cases C1 to C6 from a second pass over the fixed plan. Every fix below is part of
+first pass, cases C1 to C6 from a second pass over the fixed plan, and cases M1 to M4 and P1 to P5
+from the protocol models. Every fix below is part of
 *diorite-oab specification*, and every case holds for the plan as it now stands.
 
 1. Review table
@@ -72,31 +73,82 @@ D14   A slice's own drop is about 0.2%, but the top's     minor    0.4% in a sli
 D15   A storm of 1.875 puts and 0.125 fences per cycle    minor    The sweep waits on a full seal        +test=workload, storm
       seals 1.34 batches per cycle of about 1.4 records,           queue. The storm prints its rate,     phase
       and egress caps acceptance near 1.4.                         and C6 sets its destinations.
-C1    A second fence for s arrives while s is still       serious  Every seal token restarts the full    +test=fences, message
-      being swept. If it only joins the set, the pass              pass of its source from the current   model
-      ends at the first token's row and misses a buffer            row.
-      of s filled behind the sweep.
-C2    After rst_n the sequence macros hold their power-   serious  All 256 rows of the four sequence     +test=reset_clk,
-      up contents, so the first batch of a destination             macros are zeroed before either       sequence check in every
-      carries a random sequence.                                   stream is ready.                      run
+C1    A second fence for s arrives while s is still       serious  Every seal token restarts the full    +test=fences phase of
+      being swept. If it only joins the set, the pass              pass of its source from the current   back-to-back fences in
+      ends at the first token's row and misses a buffer            row.                                  one pass, pipeline
+      of s filled behind the sweep.                                                                      model (P2)
+C2    After rst_n the sequence macros hold their power-   serious  All 256 rows of the four sequence     +test=reset_clk checks
+      up contents, so the first batch of a destination             macros are zeroed before either       sequence zero after
+      carries a random sequence.                                   stream is ready.                      reset, sequence check
+                                                                                                         in every run
 C3    On a regulator drop the counts are cleared while    serious  Acceptance stops, complete batches    +test=regulator_drop
-      complete batches are still in the top. Their                 commit, and only then are sources
-      commits take the counts below zero.                          marked failed and their counts
+      complete batches are still in the top. Their                 commit, and only then are sources     drop order, message
+      commits take the counts below zero.                          marked failed and their counts        model (M4)
                                                                    cleared.
-C4    Power-good is still high from an earlier request    serious  The sequencer waits for power-good    +test=power_cycle
-      when pwr_agg_req rises, so the slices are released           low before the request and then for
-      before VDD_AGG is up.                                        a new high level.
+C4    Power-good is still high from an earlier request    serious  The sequencer waits for power-good    +test=power_cycle,
+      when pwr_agg_req rises, so the slices are released           low before the request and then for   +test=reset_clk enable
+      before VDD_AGG is up.                                        a new high level.                     with old power-good
+                                                                                                         high
 C5    During scan test the slice reset register is off    serious  scan_mode forces the slice reset      scan flush simulation of
       the chains and stays asserted, so every slice flop           inactive through a gate after its     chains 0 to 15, signoff
-      captures its reset value.                                    register.                             equiv
-C6    A storm spread over many destinations makes         serious  The storm uses one destination per    +test=workload, signoff
-      batches of one or two records, so egress holds               slice, and the bench fails below 2    power and ir
-      acceptance near 1.4 and the power window is not at           items per cycle.
+      captures its reset value.                                    register.                             equiv. Scan capture is
+                                                                                                         not yet simulated.
+C6    A storm spread over many destinations makes         serious  The storm uses one destination per    +test=workload storm at
+      batches of one or two records, so egress holds               slice, and the bench fails below 2    2.0 items per cycle,
+      acceptance near 1.4 and the power window is not at           items per cycle.                      signoff power and ir
       full input rate.
 ====  ==================================================  =======  ====================================  ========================
 
 
-2. Coverage notes
+2. Model counterexamples
+========================
+
+The protocol models of *diorite-oab specification*, section 15, found the cases below in the plan
+as first written. Each is listed with the model constant that reproduces it and the run that
+covers it. A run marked as pending does not yet hold a phase for the case, and until it does the
+model is the only check.
+
+====  ==================================================  =======  ====================================  ========================
+Case  Failing case                                        Sev.     Fix                                   Covered by
+====  ==================================================  =======  ====================================  ========================
+M1    Source 3 puts to destination 1 on stream 1, which   serious  Ingress keeps acceptance order for    message model
+      waits for the bypass register, and then on stream            each source across both streams.      ORDERED_DISPATCH,
+      0. Stream 0's put leaves first and the pair is                                                     +test=backpressure
+      reordered on egress.                                                                               (pending)
+M2    A fence of source 3 is pending when another fence   serious  Every item of a source with a         message model
+      of 3 arrives on the other stream, or a put of 3 on           pending fence or quiet is held on     STALL_EVERY_STREAM,
+      the other stream lands behind the sweep, so the              both streams until the completion.    +test=fences (pending
+      fence never completes.                                                                             for the put case)
+M3    A put of source 3 waits in ingress when the         serious  Model: count at the port handshake.   message model
+      regulator drops. It is discarded uncounted, so 3             RTL: unsteered records are kept and   COUNT_AT_PORT,
+      is not marked failed and its quiet completes                 leave on bypass (specification,       +test=regulator_drop
+      without error.                                               open item 1).                         (pending)
+M4    A complete batch of source 3 is held by egress      serious  Complete batches commit before        message model
+      backpressure when the regulator drops. Its count             sources are marked failed and their   COMMIT_BEFORE_CLEAR,
+      is cleared first, and the later commit wraps it              counts cleared.                       +test=regulator_drop
+      below zero.                                                                                        (pending)
+P1    A put of source 6 to buffer 0 is written in the     serious  A2 writes are forwarded into the      pipeline model
+      cycle the sweep reads row 0, and the sweep decides           sweep's read register up to its       FORWARD_WRITES,
+      on the old word without the new slot source.                 decision, into queued seals and the   +test=one_destination
+                                                                   gather.                               (pending)
+P2    A token for a source already in the sweep set is    serious  Every token restarts a full pass of   pipeline model
+      ignored, and a put sent with the second fence is             its source.                           RESTART_PASS,
+      never swept, so that fence never completes.                                                        +test=fences
+P3    Both lanes fill buffer 0 in the cycle its row is    serious  The sweep never seals a full buffer.  pipeline model
+      read. A2 raises the fill seal and the sweep seals                                                  SWEEP_SKIPS_FULL,
+      it again, so the batch is sent twice.                                                              +test=one_destination
+                                                                                                         (pending)
+P4    The sweep seals buffer 0 in the cycle A1 gives it   serious  A2 fill-seals only a buffer not yet   pipeline model
+      its last slot, and A2 then fill-seals it again.              sealed, and the gather counts from    FILL_SEAL_ONCE,
+                                                                   the fill flops in its first cycle.    +test=one_destination
+                                                                                                         (pending)
+P5    Age seals fill the seal queue and a fill seal then  serious  A1 holds an append that would fill a  pipeline model
+      has nowhere to go.                                           buffer when no queue entry is free.   HOLD_FOR_SEAL_ROOM,
+                                                                                                         +test=backpressure
+                                                                                                         (pending)
+====  ==================================================  =======  ====================================  ========================
+
+3. Coverage notes
 =================
 
 The following limits apply to the coverage above.
@@ -104,7 +156,12 @@ The following limits apply to the coverage above.
 * The testbench sees only the ports, so D11 is covered through the completion time of a fence of
   another source, which is bounded by the sweep pass, and not by the pass length itself.
 * C5 is covered for shift only. The gate on the slice reset is in the RTL and is carried into the
-  netlist by the equivalence check, but no scan capture is simulated.
-* D12 and D13 are covered by measured figures in the run records, which exist only once the
-  synthesis and routing runs have been made. The RTL is not frozen yet.
+  netlist by the equivalence check, but no scan capture is simulated yet.
+* M3 is fixed in the RTL in another way than the model checks, so its model run does not cover
+  the RTL, and the regulator_drop phase will be its only check.
+* P5 with a seal queue of two needs five records in flight, which the pipeline model did not
+  reach in 900 s.
+* D12 is not met. The slice synthesizes to about 36,300 cells and places 37,808 standard cells
+  against 22,000, and the top synthesizes to about 36,000 against 16,000 (*diorite-oab
+  specification*, section 1). D13 is covered once the top is routed. The RTL is not frozen yet.
 * The rate of traffic aimed at one slice alone (D3) is measured and stated, not bounded.

@@ -2,8 +2,9 @@
 diorite-oab integration notes
 =============================
 
-``oab_top`` is a hard block of about 450.8 x 375.6 um (estimate, set at RTL freeze) in the ASAP7
-kit. It contains four ``oab_slice`` partitions on the switched rail VDD_AGG and the always-on top
+``oab_top`` is a hard block of about 478.4 x 398.7 um in the ASAP7 kit. That outline is derived
+from the measured slice outline in *diorite-oab specification*, section 12.2, and the top
+floorplan script sets the final figure. It contains four ``oab_slice`` partitions on the switched rail VDD_AGG and the always-on top
 logic on VDD, and it is fed from bumps on its own M8 and M9 mesh. These notes give what the chip
 needs to place, power, clock, test and sign it off. The function is specified in *diorite-oab
 specification* and the ports and registers in *diorite-oab interface*.
@@ -52,8 +53,9 @@ the die. The rules are the following.
   voltage and temperature monitor. Only M8 and M9 power crosses the keep-out.
 * Each bump feeds the M9 straps over its pad's footprint.
 
-With the outline of *diorite-oab specification*, section 12.2, the grid has 63 places. One lies in
-the keep-out, which leaves 24 VDD_AGG, 7 VDD and 31 VSS bumps. The bump map hand-off view gives
+With the outline of *diorite-oab specification*, section 12.2, the grid has 63 places. The one at
+the northeast corner would reach over the keep-out, which leaves 24 VDD_AGG, 7 VDD and 31 VSS
+bumps. The places move with the final outline. The bump map hand-off view gives
 each bump's position and net.
 
 3. Power sequencing
@@ -73,7 +75,8 @@ for the regulator are the following.
 timeout on the regulator, so STATUS.busy stays high until ``pwr_agg_ok`` answers. A loss of
 ``pwr_agg_ok`` while the slices are on is handled in the block. The slices are clamped at once,
 lost records are reported in the FAILED register and through ``_done_error``, and records then
-bypass. During scan test ``scan_mode`` forces ``pwr_agg_req`` high, so the board must supply
+bypass. The drop clears CONTROL.aggregate, so software must write it again to return to
+aggregation. During scan test ``scan_mode`` forces ``pwr_agg_req`` high, so the board must supply
 VDD_AGG for the whole test.
 
 4. Clocks and resets
@@ -129,7 +132,9 @@ the README.
 
 A March C- test of all 57 macros is run over APB with no traffic in the block. Software writes
 CONTROL.bist_start = 1, waits for STATUS.bist_done, reads STATUS.bist_fail and BIST_RESULT, and
-clears bist_start. The test takes about 2,600 clk cycles. With aggregation off only the nine top
+clears bist_start. The test takes about 2,600 clk cycles. BIST with traffic in the block is not
+supported, and the streams stall while it runs. Afterwards the sequence macros are zeroed again,
+so the batch sequence of every destination restarts at zero. With aggregation off only the nine top
 macros are tested and the slice result bits read 1, so the slices should be enabled first for a
 full test.
 

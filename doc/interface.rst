@@ -79,8 +79,13 @@ Each stream carries one item per cycle at most. The rules below apply to both st
 * ``recN_ready`` is low while the clk domain is in reset, for at least 256 cycles after rst_n rises
   (the sequence macros are zeroed), while BIST runs, while the power sequencer stalls the streams,
   and when the target slice has no credit or egress is backed up.
-* A fence or quiet for source s stalls later items of s on the same stream until it completes.
-  Later items of other sources on that stream wait behind the stalled item.
+* From the acceptance of a fence or quiet for source s until its completion, later items of s on
+  either stream are held. Each stream can still accept up to two items into its input buffer, so
+  ``recN_ready`` can stay high for a held item, and later items of other sources on that stream
+  wait behind it.
+* An empty fence or quiet (section 6.2) passes records of other sources that wait in its own
+  stream, including records held for a power transition. It never passes an earlier item of its
+  own source on either stream.
 * Within one cycle the item of stream 0 is ordered before the item of stream 1.
 
 3.2 Completion ports
@@ -191,11 +196,13 @@ put is lost, duplicated or changed, except as section 9.3 states for a regulator
 
 A fence for source s covers every put of s that was accepted before it, on either stream, where a
 put on stream 0 in the fence's own cycle counts as before a fence on stream 1. The fence completes
-once every covered put has entered the egress FIFO. It may also wait for puts of s accepted after
-it on the other stream, which is free. Puts that enter the FIFO are sent in FIFO order, so every
-covered put leaves on egress before any batch that enters the FIFO after the completion.
+once every covered put has entered the egress FIFO. Puts of s accepted after it are held until it
+completes (section 3.1), so it never waits for them. Puts that enter the FIFO are sent in FIFO
+order, so every covered put leaves on egress before any batch that enters the FIFO after the
+completion.
 
-A fence is empty when no put of s is outstanding at its acceptance. An empty fence accepted at
+A fence is empty when no put of s is outstanding at its acceptance and no other fence or quiet of
+s is pending. An empty fence accepted at
 cycle t completes with ``recN_done_valid`` high in one of the cycles t+1 to t+7, because empty
 fences have fixed priority on the completion port. Any other completion has no upper bound in
 this document, since it depends on the sweep, egress backpressure and acks.
@@ -209,7 +216,9 @@ for s in every slice, even when s is already being swept, so no buffer that hold
 A quiet for source s covers the same puts as a fence and completes once every covered put has
 been acknowledged, which is when the last batch that held a put of s has been acknowledged. A
 quiet that is empty in that sense, with no put of s outstanding and no batch of s unacknowledged,
-completes within 7 cycles like an empty fence.
+completes within 7 cycles like an empty fence. A quiet with no put outstanding but its last batch
+unacknowledged waits only for that ack. A quiet becomes ready to complete within 32 cycles of the
+ack that covers its last batch, and then completes by the rules of section 3.2.
 
 6.4 Failed sources
 ------------------
@@ -232,7 +241,9 @@ rst_n. A tag t is inside the window when (t - oldest) mod 2^16 < (next - oldest)
   once the FIFO is empty and the streams stall when the design is full.
 
 A batch is inside the window from the moment it enters the FIFO, so an ack for a batch that has not
-yet left on egress is accepted.
+yet left on egress is accepted. A corrupted ack can therefore acknowledge batches still in the
+FIFO, and a quiet of their source may then complete before its last batch has left. Only
+ACK_SKIPPED shows this.
 
 8. Registers
 ============
@@ -312,23 +323,24 @@ of that pair. Pending fences and quiets complete by the usual rules.
 A fall of the synchronized ``pwr_agg_ok`` while the slices are on, or after ``pwr_agg_req`` has
 been raised, is handled in this order.
 
-#. The slices are clamped and reset at once, and puts bound for slices are no longer accepted.
-   Puts in ingress that are bound for slices are discarded.
+#. The slices are clamped and reset at once, ``pwr_agg_req`` falls, CONTROL.aggregate is cleared,
+   and both streams stall until step 3 is done.
 #. Complete batches already in the top enter the FIFO and leave on egress as usual. A batch whose
-   second beat had not arrived is discarded.
+   second beat had not arrived is discarded. Puts already sent to a slice are lost.
 #. Every source with puts still outstanding is then marked failed in FAILED, its count is cleared,
    and its pending fence or quiet completes with ``recN_done_error`` set.
 
-The puts of failed sources that were in the slices are lost, and no count goes below zero. Puts of
-sources that had nothing outstanding are not affected. Puts then bypass and ``pwr_agg_req`` falls.
-The drop clears CONTROL.aggregate, so the block stays in bypass until software writes 1 again, and
+Puts that were accepted but not yet sent to a slice are kept and leave on bypass after step 3, in
+order for each pair. No count goes below zero, and puts of sources that had nothing in the slices
+are not lost. The block stays in bypass until software writes CONTROL.aggregate = 1 again, and
 that enable follows section 9.1.
 
 9.4 BIST
 --------
 
 BIST writes every macro, so software starts it only when the design holds no put (OUTSTANDING may
-be nonzero). While BIST runs both streams are not ready and egress sends nothing. It takes about
+be nonzero). BIST with traffic in the design is not supported. While BIST runs both streams are
+not ready and egress sends nothing. It takes about
 2,600 cycles. After BIST the sequence of every destination restarts at zero, as after rst_n, and
 the batch tag continues.
 
@@ -411,10 +423,11 @@ order is free, is given in the following table.
    * - Two batches of one destination back to back
      - Their sequences are consecutive, including a bypass batch next to an aggregated one.
    * - Fence against puts in flight
-     - Section 6.2. Puts of s accepted after the fence on the other stream may be waited for.
+     - Section 6.2. Puts of s accepted after the fence, on either stream, are held until it
+       completes.
    * - Two fences of one source
-     - On one stream the second waits at ingress until the first completes. On two streams each
-       completes on its own port, in either order.
+     - The second, on either stream, is held at ingress until the first completes, and then
+       completes on its own stream's port.
    * - Completions due in one cycle on one stream
      - Empty fences go first. The others complete one per cycle, in an order that is free.
    * - Ack against egress

@@ -9,9 +9,9 @@ source to one destination leave in the order in which they were accepted. A fenc
 a source seals every buffer that holds records of that source. A fence completes when those
 records have entered the egress FIFO, and a quiet completes when they have been acknowledged.
 
-The RTL is not frozen yet. Figures marked as estimates rest on the cell-area basis of section
-12.1 or on the typical-only SRAM views, and the outline is set again at RTL freeze from measured
-areas. The signals and registers seen from outside are specified in *diorite-oab interface*.
+The RTL is not frozen yet. Cell counts and the slice outline are measured from synthesis and
+placement runs, and figures that rest on the typical-only SRAM views are marked as estimates. The
+signals and registers seen from outside are specified in *diorite-oab interface*.
 
 1. Design
 =========
@@ -19,16 +19,23 @@ areas. The signals and registers seen from outside are specified in *diorite-oab
 The block is built in the ASAP7 kit at 1.125 GHz (period 888.9 ps) as two levels. ``oab_slice``
 is a hardened partition placed four times on the switched rail VDD_AGG. ``oab_top`` is the
 always-on top level on VDD. It holds ingress, fence tracking, egress and control, and places the
-four slices. The planned size is given in the table below.
+four slices. The planned and measured sizes are given in the table below.
 
-==============  ======  ============  ==============================================
-Level           Copies  Placed cells  SRAM macros
-==============  ======  ============  ==============================================
-``oab_slice``   4       22,000 each   8 fakeram_256x128, 4 fakeregfile_64x64
-``oab_top``     1       16,000        4 fakeram_256x64, 4 fakeram7_64x256,
-                                      1 fakeregfile_64x64
-Total                   104,000       57
-==============  ======  ============  ==============================================
+==============  ======  ===========  ======================  ===================================
+Level           Copies  Planned      Measured                SRAM macros
+==============  ======  ===========  ======================  ===================================
+``oab_slice``   4       22,000 each  36,300 synthesized,     8 fakeram_256x128,
+                                     37,808 placed           4 fakeregfile_64x64
+``oab_top``     1       16,000       36,000 synthesized      4 fakeram_256x64, 4 fakeram7_64x256,
+                                                             1 fakeregfile_64x64
+Total                   104,000                              57
+==============  ======  ===========  ======================  ===================================
+
+The planned cell counts are not met. The slice synthesizes to about 36,300 cells, of which 12
+are macros and about 7,990 are scan flops, and run 5 of the slice placement timing record placed
+37,808 standard cells and 7,469 tap cells. The top synthesizes to about 36,000 cells, which
+include the four slice instances and the nine macros. No logic was added or removed to approach
+the planned figures, and the floorplan of section 12 is derived from the measured slice.
 
 The units are listed in the following table. Every unit is a module of its own. Every macro sits
 behind a wrapper that holds its BIST multiplexer, and clock gates (ICGx1), synchronizers and the
@@ -105,7 +112,8 @@ Bits        Field               Notes
 A slice sends its batches to the top with an internal header that carries the source of every
 slot in place of the sequence and tag, because the top's record counts need them. Its fields are
 destination [63:54], record count [53:50], slot sources [49:10] (slot k at [10+5k +: 5]) and
-spare [9:0] = 0.
+spare [9:0] = 0. Every slice fills destination bits [1:0] as slice 0 would, so all four copies
+are identical, and the top XORs the slice index into those bits when the batch lands.
 
 4. Steering
 ===========
@@ -118,8 +126,11 @@ XOR of the five two-bit fields of d, so strided destinations spread over the fou
 * buffer = d[9:2]
 * the destination is rebuilt with d[1:0] = slice ^ d[3:2] ^ d[5:4] ^ d[7:6] ^ d[9:8]
 
-Within one cycle the item of stream 0 is ordered before the item of stream 1. Both record lanes
-are sent to every slice, with a valid bit for each slice, and each slice returns a credit for every
+Within one cycle the item of stream 0 is ordered before the item of stream 1. Each stream has a
+two-entry input buffer and a decode stage. An item in the decode stage waits while an older item
+of its own source is still in the other stream's input buffer, so the items of one source leave
+ingress in acceptance order across both streams. Items of different sources may leave in either
+order. Both record lanes are sent to every slice, with a valid bit for each slice, and each slice returns a credit for every
 input queue entry it frees. The queue holds ``SLICE_QUEUE_DEPTH`` = 8 entries, which covers the
 credit round trip of about six cycles (top lane register, slice input register, queue, credit
 register, clamp and counter). With aggregation off, every record bypasses the slices and leaves as
@@ -155,9 +166,15 @@ The append pipeline has three stages.
   or one descriptor bank at different addresses. It holds every append to a buffer whose fill is
   eight or whose seal has not yet gathered all its slots.
 * A2 writes the record macro and a masked descriptor word (the slot source, and the age on the
-  first record) and raises a seal when the fill reaches eight.
+  first record) and raises a seal when the fill reaches eight, unless the buffer is already
+  sealed.
 
-Appends never read the descriptors, so each bank's read port belongs to the sweep.
+A1 works in order. A held item holds every later item of its entry, and A0 moves an entry only
+when A1 is empty. Two appends to one buffer take consecutive slots, and the second is held when
+the first fills the buffer. A1 also holds an append that would fill a buffer when the seal queue
+has no entry left after this cycle's sweep seals, so a fill seal always finds room and only the
+sweep ever waits for the seal queue. Appends never read the descriptors, so each bank's read port
+belongs to the sweep.
 
 5.3 Sweep
 ---------
@@ -175,6 +192,12 @@ A seal token for source s adds s to the sweep set. The token gets one full pass 
 the row where it joins, and a token for a source already in the set restarts that source's pass
 from the current row, so that back-to-back fences within one pass cannot leave a buffer unswept.
 A sweep that finds more buffers to seal than the seal queue holds waits rather than skipping.
+The sweep never seals a buffer whose fill is eight, because that buffer's fill seal comes from A2.
+
+The sweep reads a row in cycle t and decides in cycle t+1. Every A2 write that lands in the read
+cycle or in any later cycle up to the decision is forwarded into the sweep's read register, and
+writes are also forwarded into queued seals and into the gather's slot sources. A token joins in
+A1, and its pass is 256 / ``DESC_BANKS`` decisions in each bank from the next cycle.
 
 The age field holds 12 bits of a tick counter and the limit at most 2,047 ticks (32,752 cycles).
 The age is compared modulo 4,096 ticks. This stays unambiguous because every buffer is read once
@@ -183,24 +206,33 @@ per pass of 64 or 128 cycles (4 or 8 ticks), far inside the 2,048 ticks of margi
 5.4 Seal and gather
 -------------------
 
-A seal takes its record count from the fill flops. It takes the slot sources from the table of
-recently opened buffers when the buffer filled inside that window, as a buffer fed by both streams
-does, and otherwise from one descriptor read, which lengthens that bank's pass by one cycle. Writes
-that land between the sweep's read and the seal are forwarded. The gather reads each record macro
-at the buffer's address in a cycle in which that macro has no write, starting in the cycle of the
-final appends. It takes one or two cycles, so a hot destination still takes two records every
-cycle. Only an append that needs a macro not yet read waits.
+A seal takes its record count from the fill flops in the gather's first cycle, so an append made
+in the cycle of a sweep seal is included. It takes the slot sources from the table of recently
+opened buffers when the buffer filled inside that window, as a buffer fed by both streams does. A
+table entry is allocated by a buffer's first append in A2 and updated by its later appends. A seal
+that misses the table reads the descriptor on the bank's read port in the gather's first cycle,
+and that bank's sweep skips its read in that cycle. The gather reads each record macro at the
+buffer's address in a cycle in which that macro has no write, starting in the cycle of the final
+appends, and ends only when the output register is free. It takes one or two cycles, so a hot
+destination still takes two records every cycle. Only an append that needs a macro not yet read
+waits.
 
 The slice presents a batch under a fixed-latency grant. A grant registered at the slice input in
 cycle t brings the first beat of the oldest ungranted batch in cycle t+2 and the second beat, if
 any, in cycle t+3. The top reserves two arrival cycles and two beats of downstream room for every
-grant, never grants both slices of a pair for overlapping cycles, and tolerates a wasted grant.
+grant, across both pairs, and tolerates a wasted grant. Aggregated batches of one beat therefore
+leave the slices at most one every two cycles (section 11).
+
+The slice registers its reset input before it reaches the slice's logic, so the slice's state
+enters and leaves reset one cycle after its ``rst_n`` pin. Only the lane input registers take the
+pin directly, so an item sent in the first cycle after the slice reset is still kept.
 
 5.5 Descriptor banks
 --------------------
 
 The parameter ``DESC_BANKS`` sets the descriptor banks as shown in the following table. It is set
-after the first synthesis to come nearest the planned size, and is planned at 4.
+to 4. At 2 banks the slice saves only about 2,000 of its about 28,000 mapped cells, which leaves
+it far above the planned size, and it loses the planned macro count and the 64-cycle sweep.
 
 ==========  ========================  ========  ========  ==========  =======
 DESC_BANKS  Macros                    Bank      Sweep     Macro area  Design
@@ -238,22 +270,62 @@ buffer in one slice, slots fill in arrival order, and a slice emits a buffer's b
 order. Every batch carries the next batch sequence of its destination, and bypass and aggregated
 batches share that counter.
 
-The top counts the records of each source from acceptance until their batch enters the egress FIFO,
-using the slot sources of the internal header. A fence or quiet for source s stalls the later items
-of s on its own stream until it completes. A conforming command processor sends nothing more for s
-until the completion arrives, so the stall is a safeguard.
+7.1 Counts and the stall
+------------------------
 
-If the count for s is zero when the fence is accepted, the fence completes within 7 cycles,
-because empty fences have fixed priority on the completion port. Otherwise the top sends a seal
-token for s to all four slices, in order behind the records already sent to them, and the fence
-completes when the count reaches zero. At that point the last batch tag recorded for s is the tag
-of the last batch that held s.
+The top counts the records of each source from the cycle in which they leave the decode stage to
+a slice lane or to the bypass register until their batch enters the egress FIFO, using the slot
+sources of the internal header. A record in an input buffer or in the decode stage is not yet
+counted. The ingress order of section 4 keeps every older item of a source ahead of that source's
+later items on both streams, so a count read at the decode stage covers every record of the
+source accepted before it.
+
+From the acceptance of a fence or quiet for source s until its completion is delivered, every
+item of s in the decode stage of either stream waits, records and commands alike, and later items
+of other sources on that stream wait behind it. The fence unit holds one command for each source,
+so a second fence or quiet of s waits at ingress until the first completes. A conforming command
+processor sends nothing more for s until the completion arrives, so the stall is a safeguard.
+
+7.2 Fences
+----------
+
+A fence or quiet is empty when the count of its source is zero, no record of the source left the
+decode stage in the previous cycle, and no command of the source is pending. An empty command is
+taken from the input buffer early, past records of other sources in its own stream, and also
+while the streams are held for a power transition. It still waits behind an earlier item of its
+own source in its own stream and behind an older item of its source in the other stream, and it
+waits behind a command held in the decode stage only when that command leaves in the same cycle.
+An empty fence completes within 7 cycles of its acceptance, because empty fences have fixed
+priority on the completion port.
+
+For a fence that is not empty, the top sends a seal token for s to all four slices, in order
+behind the records already sent to them, and the fence completes when the count reaches zero. At
+that point the last batch tag recorded for s is the tag of the last batch that held s.
+
+7.3 Quiets and acks
+-------------------
 
 A quiet completes when the count for s is zero and the last batch that held s has been
-acknowledged. Acks return tags in egress order. An ack whose tag lies inside the window of
-unacknowledged tags acknowledges that batch and every older one, and the tags it skips are counted
-as errors. An ack outside the window is counted and dropped. At most 2^15 batches are
-unacknowledged at a time, which keeps the 16-bit tag comparison unambiguous.
+acknowledged. A quiet whose count is zero waits only for the ack of that tag, and it is taken
+early and completes within 7 cycles when that tag is already acknowledged. The last tag of each
+source is tested against the ack window once every 32 cycles, and the source is marked as
+acknowledged when its tag lies outside the window. A new commit of the source clears the mark. At
+most one batch enters the FIFO per cycle, so a tag cannot wrap back into the window between two
+tests, and a quiet becomes ready within 32 cycles of the ack that covers its last batch.
+
+Acks return tags in egress order. An ack whose tag lies inside the window of unacknowledged tags
+acknowledges that batch and every older one, and the tags it skips are counted as errors. An ack
+outside the window is counted and dropped. At most 2^15 batches are unacknowledged at a time,
+which keeps the 16-bit tag comparison unambiguous. A batch is in the window from the cycle it
+enters the FIFO, so a corrupted ack that names a batch still in the FIFO acknowledges it, and a
+quiet can then complete before its last batch has left. Only ACK_SKIPPED shows this.
+
+7.4 Failed sources
+------------------
+
+A fence or quiet of a failed source waits for its count as usual and then completes with
+``_done_error`` set. A pending command whose source is marked failed by a regulator drop
+completes with the error at once (section 9.2).
 
 8. Resets
 =========
@@ -285,11 +357,14 @@ enable sequence below.
 #. ``pwr_agg_req`` is raised, and the sequencer waits for the synchronized ``pwr_agg_ok`` to rise.
 #. The slice reset is held for 16 cycles with the clamps on, and the slice credit counters are
    reloaded.
-#. The clamps and the slice reset are released, and the streams go to the slices.
+#. The slice reset is released, the clamps open one cycle later, so that the slice outputs leave
+   reset behind the clamps, and the streams go to the slices.
 
 Clearing CONTROL.aggregate stalls both streams, raises ``flush`` to every slice, waits until every
-count is zero and no batch is in flight in the top, turns the clamps on, asserts the slice reset
-and drops ``pwr_agg_req``. Records then bypass, one record a beat.
+count is zero and the top's bypass and landing registers hold no batch and no grant is
+outstanding, turns the clamps on, asserts the slice reset in the same cycle and drops
+``pwr_agg_req``. Records then bypass, one record a beat. An empty fence or quiet still completes
+during either sequence (section 7.2).
 
 9.2 Regulator drop
 ------------------
@@ -297,17 +372,19 @@ and drops ``pwr_agg_req``. Records then bypass, one record a beat.
 A fall of the synchronized ``pwr_agg_ok`` while the slices are on, or after step 3 of the enable
 sequence, is handled in the following order, so that no count can go below zero.
 
-#. The clamps are turned on at once and the slice reset is asserted.
-#. Acceptance of records bound for slices stops, and records in ingress bound for slices are
-   discarded.
+#. The clamps are turned on at once, the slice reset is asserted, ``pwr_agg_req`` falls, and the
+   hardware clears CONTROL.aggregate. Both streams stay stalled until step 4 is done.
+#. Records in the slice lane registers are lost. They were counted when they left the decode
+   stage, so their sources are marked failed in step 4. Records not yet steered stay in ingress
+   and leave on bypass once the drop is handled.
 #. Complete batches already in the top enter the FIFO, and their commits decrement the counts.
    Partial batches (first beat only) are discarded.
 #. Every source with a nonzero count is then marked failed in FAILED, its count is cleared, and
    its pending fence or quiet completes with ``_done_error``.
 
 Later fences and quiets of a failed source complete with ``_done_error`` until software clears the
-flag. Records then bypass and ``pwr_agg_req`` falls. The drop clears CONTROL.aggregate, so a new
-enable waits for software and follows the enable sequence.
+flag (section 7.4). Because the drop clears CONTROL.aggregate, software must write it again to
+enable aggregation, and that enable follows the enable sequence.
 
 9.3 Isolation
 -------------
@@ -413,7 +490,11 @@ Sustained input is 2 records per cycle for traffic spread over the slices and fo
 fed by both streams. Two appends to different buffers of one slice can still meet on a record
 macro or a descriptor bank and wait a cycle, so traffic aimed at one slice alone runs below 2
 records per cycle. Its figure is measured by the testbench and given in the README once the RTL is
-frozen. Under a fence storm (both inputs at full rate, one item in sixteen a fence) the storm
+frozen.
+
+The top reserves two arrival cycles for every grant across both pairs (section 5.4). A two-beat
+batch uses both cycles, but aggregated batches of one beat leave the slices at most one every two
+cycles, which carries 2 records per cycle only when every such batch holds four records. Under a fence storm (both inputs at full rate, one item in sixteen a fence) the storm
 destinations are chosen one per slice, so that batches stay large and egress is not the limit,
 and the storm must accept 2 items per cycle.
 
@@ -423,45 +504,41 @@ and the storm must accept 2 items per cycle.
 12.1 Areas
 ----------
 
-The macro areas are taken from the kit's LEF abstracts. The standard-cell area is an estimate. Its
-basis is about 8,000 SDFHx1 scan flops per slice at 0.3645 um² (1.35 x 0.27 um) and 14,000 other
-cells at an average of 0.080 um², which is a cell about 0.30 um wide (between an HB1xp67 hold
-buffer at 0.216 um and an AO22x1 at 0.486 um). The flop count follows from the input queue
-(2,288), fill flops (1,024), record write registers (1,088), gather registers (1,024), output
-registers (578) and the descriptor, seal queue and pipeline registers. The top is estimated the
-same way with 7,300 flops and 8,700 other cells.
+The macro areas are taken from the kit's LEF abstracts and the cell counts from synthesis and
+placement (section 1). The slice outline was measured at floorplan as 197.9 x 172.0 um, with cells
+and macros at 54.0% of the core, and SLVT cells make up 18.1% of the slice's cells. The macro
+areas are listed below.
 
 ===================  =====================  ==========  =============
 Item                 Size                   Count       Area
 ===================  =====================  ==========  =============
 fakeram_256x128      16.72 x 84.0 um        8           11,235.8 um²
 fakeregfile_64x64    8.36 x 28.0 um         4           936.3 um²
-Slice cells (est.)   22,000 cells                       4,036 um²
-Slice total                                             16,208 um²
+Slice macros                                12          12,172.1 um²
 fakeram_256x64       16.72 x 42.0 um        4           2,809.0 um²
 fakeram7_64x256      33.25 x 46.8 um        4           6,224.4 um²
 fakeregfile_64x64    8.36 x 28.0 um         1           234.1 um²
-Top cells (est.)     16,000 cells                       3,357 um²
-Top total                                               12,624 um²
+Top macros                                  9           9,267.5 um²
 ===================  =====================  ==========  =============
 
 12.2 Outline
 ------------
 
-The die is a 1.2:1 rectangle with the slices in a 2 x 2 array around a horizontal spine. The
-slice outline follows from 54% utilization, the die from the slices, the spine, the channel and
-the egress column. The figures below are estimates through the cell area.
+The die is a 1.2:1 rectangle with the slices in a 2 x 2 array around a horizontal spine. Its width
+is set by two slices, the 12 um channel and the egress column, its height by the 1.2:1 aspect,
+and the spine takes the height left between the slices, which must be at least 50 um. The figures
+below follow from the measured slice outline and the 1.08 um core margin.
 
-* Slice area = 16,208 / 0.54 = 30,015 um².
-* Die width W = 2 x slice width + 12 um channel + 70 um column.
-* Die height H = 2 x slice height + 50 um spine.
-* W = 1.2 H gives a slice of 184.4 x 162.8 um and a die of 450.8 x 375.6 um (169,320 um²).
+* Column = 4 um pin band + 16.72 um macro + 10.5 um register band + 33.25 um macro + 4 um output
+  band = 68.5 um.
+* Core width = 2 x 197.9 + 12 + 68.5 = 476.3 um, and die width = 476.3 + 2 x 1.08 = 478.4 um.
+* Die height = 478.4 / 1.2 = 398.7 um, and core height = 396.5 um.
+* Spine = 396.5 - 2 x 172.0 = 52.5 um, which meets the 50 um minimum.
 
-The four slices take 120,081 um² (70.9% of the die), the spine (380.8 x 50 um) 19,040 um²
-(11.2%), the egress column 24,692 um² (14.6%), the two vertical channels 3,907 um² (2.3%) and the
-keep-out 1,600 um² (0.9%). The top's placeable area (spine and column, 43,732 um²) holds
-12,624 um², which is 29% utilization, because the top is sized by its wires and not by its cells.
-The outline snaps to the 0.27 um row and 0.054 um site of the kit.
+The die is then about 478.4 x 398.7 um (190,750 um²). The four slices take 136,155 um² (71.4% of
+the die), the spine 21,420 um², the egress column 27,150 um² and the two vertical channels
+4,128 um². The top floorplan script sets the final figure from the slice's hardened abstract and
+snaps it to the 0.27 um row and 0.054 um site of the kit, so it may differ slightly from these.
 
 12.3 Placement
 --------------
@@ -477,26 +554,24 @@ Inside a slice the eight record macros stand in a row along the edge away from t
 pins are on the M4 west edge, so the macros are paired face to face (R0 and MY) around four pin
 channels. Each channel holds the write and capture registers and about five hold buffers on each
 input of two macros, about 274 um² of cells, which is about 6 um wide at 54% over the 84 um edge.
-The row is 8 x 16.72 + 4 x 6 = 157.8 um of the 184.4 um slice width. The logic band and the
+The row is 8 x 16.72 + 4 x 6 = 157.8 um of the 197.9 um slice width. The logic band and the
 descriptor macros lie between the macro row and the pin edge.
 
 All macros keep R0, MX, MY or R180, because their pins are M4 shapes on one vertical edge. A
 single stack of the nine top macros would be 4 x 46.8 + 4 x 42.0 + 28.0 = 383.2 um high, more than
-the 335.6 um of column below the keep-out. The column therefore holds a west stack of the sequence
+the 358.7 um of column below the keep-out. The column therefore holds a west stack of the sequence
 macros and the header register file (196.0 um) and an east stack of the FIFO macros (187.2 um),
-both with pins facing west toward the spine. Its width is the sum of a 4 um pin band, 16.72 um of
-macro, a 10.5 um register band, 33.25 um of macro and a 4 um output register band, 68.5 um, which
-is rounded to 70 um (estimate).
+both with pins facing west toward the spine. Its width is the 68.5 um of section 12.2.
 
 The 40 x 40 um keep-out for the voltage and temperature monitor sits at the northeast corner, over
-the column's east 40 um, 30 um clear of the NE slice. Only M8 and M9 power cross it.
+the column's east 40 um, 28.5 um clear of the NE slice. Only M8 and M9 power cross it.
 
 12.4 Spine and channels
 -----------------------
 
 Slices route to M6, so the top can cross a slice only on M7, which runs vertically. Every
-east-west top wire therefore runs in the spine on M4 and M6. The track count of the 50 um spine is
-derived from the technology LEF pitches below, with a 75% derate for routability.
+east-west top wire therefore runs in the spine on M4 and M6. The track count of the spine at its
+50 um minimum is derived from the technology LEF pitches below, with a 75% derate for routability.
 
 =========  ========  ====================  =============
 Layer      Pitch     Tracks in 50 um       Derated 75%
@@ -523,13 +598,13 @@ derived below.
 ======  ======  =================================  ==========  ===========================
 Edge    Pins    Span                               Pitch       Layers
 ======  ======  =================================  ==========  ===========================
-West    310     spine end, 50 um                   0.161 um    M4 and M6
-East    596     below the keep-out, 335.6 um est.  0.563 um    M4 and M6
+West    310     spine end, 52.5 um                 0.169 um    M4 and M6
+East    596     below the keep-out, 358.7 um       0.602 um    M4 and M6
 North   85      north channel, 12 um               0.141 um    M5 and M7
 South   42      south channel, 12 um               0.286 um    M5 and M7
 ======  ======  =================================  ==========  ===========================
 
-The west pins fit at every third M4 track (0.144 um, 347 places) or on alternate M4 and M6
+The west pins fit at every third M4 track (0.144 um, 364 places) or on alternate M4 and M6
 tracks. The north pins need both layers (437 tracks), and the column's north edge west of the
 keep-out (30 um) is spare.
 
@@ -541,10 +616,11 @@ keep-out (30 um) is spare.
 
 Slices bring VDD_AGG and VSS out on M6 straps. The top routes signals up to M7, joins the slices
 with M7 straps, and carries all three rails on an M8 and M9 mesh from bumps on a 50 um grid. The
-bump rows are aligned so that one row lies on the spine's centre line (y = 187.8 um), and the
-columns are centred on the die (x = 25.4 um to 425.4 um). The 63 grid places of the estimated
-outline are assigned as listed below, with VSS on every place whose row and column indices sum to
-an odd number.
+bump rows are aligned so that one row lies on the spine's centre line (y = 199.3 um for the
+outline of section 12.2), and the columns are centred on the die (x = 39.2 um to 439.2 um). The
+63 grid places of that outline, 9 columns by 7 rows, are assigned as listed below, with VSS on
+every place whose row and column indices sum to an odd number. The places move with the final
+outline, and the bump map view gives them.
 
 ====================  ======  =========  ======  ======
 Region                Places  VDD_AGG    VDD     VSS
@@ -555,7 +631,8 @@ Egress column         5       0          3       2
 Total                 62      24         7       31
 ====================  ======  =========  ======  ======
 
-The 63rd place (x = 425.4 um, y = 337.8 um) lies in the keep-out and has no bump. Each bump feeds
+The 63rd place (x = 439.2 um, y = 349.3 um) lies only 9.3 um south of the keep-out, so its pad
+would reach over the keep-out, and it has no bump. Each bump feeds
 the M9 straps over its pad's footprint.
 
 13.2 IR budget
@@ -585,35 +662,168 @@ three on clk (16 to 18) and one on pclk (19). Flops are swapped to SDFH scan flo
 after placement by a project script, because the kit's scan insertion does not work on ASAP7. A
 chain never mixes clocks or power domains, and slice scan outputs pass through the clamps. The
 power-control registers, the reset synchronizers and the first stages of synchronizers are kept
-off the chains. With the flop estimates of section 12.1 a slice chain holds about 2,000 flops and
-a top clk chain about 2,400 (estimates).
+off the chains. The about 7,990 scan flops of a synthesized slice give about 2,000 flops on each
+slice chain. The top chain lengths are set when the chains are stitched.
 
 A March C- test (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) runs on all 57 macros in
 parallel. It takes 10 x 256 = 2,560 operations plus pipeline, about 2,600 cycles or 2.3 us, and is
 started and read over APB. Macros with 64 rows take part while the high address bits are zero.
-While BIST runs, both streams are not ready and egress sends nothing. When the slices are off only
-the nine top macros are tested, and the slice result bits read 1.
+While BIST runs, both streams are not ready and egress sends nothing, and BIST with traffic in the
+design is not supported. When the slices are off only the nine top macros are tested, and the
+slice result bits read 1. BIST overwrites the sequence macros, so after BIST they are zeroed again
+in 256 cycles, as after rst_n, before either stream becomes ready. Every sequence then restarts at
+zero, and the batch tag continues.
 
 15. Protocol model
 ==================
 
-The fence, seal and count protocol is model-checked in Murphi before the fence and slice RTL is
-written. ``make model`` runs the models with rumur outside CI, and the results are those that run
-reports. A model that runs past five minutes is cut down, and this section then states what it
-leaves out. The models are planned to cover the following.
+15.1 Runs
+---------
 
-* The message model has two sources, two destinations in two slices, two-slot buffers, seal by
-  fill, sweep and age, egress, acks, the ingress stall and a slice power-down. A message that a
-  state does not expect is an error.
-* The pipeline model follows the slice's append, sweep and seal stages and the top's count
-  updates cycle by cycle, with all their tables and only the stalls and bypasses of section 5.
+The fence, seal and count protocol was model-checked in Murphi before the fence and slice RTL was
+written. ``make model`` generates each model with rumur 2025.02.02 (the Debian package), compiles
+it with ``-O2 -mcx16 -pthread``, and runs it on 4 threads with a limit of 300 s. The target fails
+when a model reports an error or passes the limit. Both models pass, as listed below, and the
+whole target took 3 min 44 s with generation and compilation.
 
-Both check ownership of each slot, record data, order for each source and destination pair, and
-freedom from deadlock. Each counterexample becomes a testbench case.
+================  =========  ============  ======  ===================================
+Model             States     Rules fired   Time    Result
+================  =========  ============  ======  ===================================
+``oab_messages``  2,098,872  18,741,825    74 s    no error, liveness holds
+``oab_pipeline``  1,415,852  7,605,072     136 s   no error, no deadlock
+================  =========  ============  ======  ===================================
+
+Each model keeps the first version of every rule that a counterexample changed as a constant.
+The constants are true for the protocol specified here, and setting one false reproduces its
+counterexample. The runs below were made outside ``make model`` to choose sizes.
+
+=================================================  ==============================================
+Run                                                Result
+=================================================  ==============================================
+Pipeline, 4 records in flight, bounded to 16       pass, 9,341,052 states in 908 s
+cycles
+Pipeline, seal queue of 1                          fails with P5, so a queue of 2 is modelled
+Messages, 3 records in flight                      11.4 million states in 240 s, liveness not
+                                                   finished in 300 s, so cut to 2
+Messages, both sources sending fences and quiets   over 10.5 million states, not finished in
+                                                   420 s, so cut to one
+=================================================  ==============================================
+
+15.2 What the models cover
+--------------------------
+
+The message model ``oab_messages`` has one rule for each message or unit decision, and a message
+that a state does not expect is an error. It holds two sources on two streams, two destinations
+in two slices with one two-slot buffer each, a seal queue of one batch per slice, the top's bypass
+and landing registers, tags modulo four with a window of two, and at most two records in flight.
+Source 0 sends records, fences and quiets, and source 1 sends records only. It checks slot
+ownership, record data, order for each pair, and completion of every fence and quiet. Progress is
+a liveness property (from every state a state without a pending fence or quiet is reachable),
+checked once the sources and software have stopped while acks, egress and power-good continue.
+
+The pipeline model ``oab_pipeline`` has one rule for each clock cycle of one slice and of the top's
+counts. It holds two descriptor banks of two rows (four buffers), two record macros and so two
+slots, two sources, an input queue of one entry, a seal queue of two, a recent table of one entry
+and at most three records in flight, to buffers 0, 1 and 2, so that appends meet on a macro and
+on a bank. Progress is checked as a stuttering deadlock. Once the top stops sending, grants come
+every cycle and no age step is taken, so a fence that never completes ends in a state that no
+cycle changes.
+
+The models leave out the following, so these parts rest on the testbench alone.
+
+* Message model: cycle timing, fences and quiets of a second source and so the latency of empty
+  fences, a third record in flight, the slice input queue (folded into the ingress registers), the
+  egress FIFO (the tag window blocks commits in its place), a stale last tag that wraps into the
+  window, the batch sequence, BIST, APB, a reset of one clock domain, and CONTROL writes during a
+  power transition. Two slots stand for eight.
+* Pipeline model: the age counter (an age step is an input), the other three slices, the egress
+  arbiter (a grant is an input), BIST and scan, and a fourth record except in the bounded run.
+  The overflow of P5 with a seal queue of two needs five records and was not reached in 900 s.
+
+Mutants that each remove one rule of the plan fail as expected in both models. They cover the
+fixes of review faults D1, D2, D3, D5 and D8 and of cases C1 and C4 in *diorite-oab design
+review*, the quiet and fence completion rules, the drop marking and the ack window.
+
+15.3 Counterexamples
+--------------------
+
+The models found the counterexamples below in the plan as first written. Each fix is stated in
+the section given, and *diorite-oab design review* names the testbench run that covers it.
+
+=====  ====================  ==============================================  ========================
+Case   Model constant        Failing case and fix                            Stated in
+=====  ====================  ==============================================  ========================
+M1     ORDERED_DISPATCH      Two puts of one pair on both streams leave      section 4
+                             their skid registers out of acceptance order.
+                             Fix: ingress keeps acceptance order across
+                             streams.
+M2     STALL_EVERY_STREAM    A second fence of a source on the other stream  section 7.1
+                             meets a pending one, and a put on the other
+                             stream lands behind the sweep so the fence
+                             never completes. Fix: the stall covers every
+                             item of the source on both streams.
+M3     COUNT_AT_PORT         A put waiting in ingress is dropped by a        sections 7.1 and 9.2,
+                             regulator drop before it is counted, so its     open item 1
+                             source is not marked failed. Fix in the model:
+                             count at the port handshake.
+M4     COMMIT_BEFORE_CLEAR   Counts cleared at the drop wrap below zero      section 9.2
+                             when a complete batch commits later. Fix:
+                             commit complete batches, then mark and clear.
+P1     FORWARD_WRITES        The sweep reads a row in the cycle an A2 write  section 5.3
+                             lands and decides on the old word. Fix:
+                             forward in the read cycle and up to the
+                             decision, and into queued seals.
+P2     RESTART_PASS          A token for a source already in the sweep set   section 5.3
+                             is ignored and a buffer filled behind the
+                             sweep is never sealed. Fix: every token
+                             restarts a full pass.
+P3     SWEEP_SKIPS_FULL      The sweep seals a buffer that A2 fill-seals in  section 5.3
+                             the same cycle, so the batch is sent twice.
+                             Fix: the sweep skips full buffers.
+P4     FILL_SEAL_ONCE        A2 fill-seals a buffer that the sweep sealed    sections 5.2 and 5.4
+                             a cycle earlier. Fix: a fill seal only for a
+                             buffer not yet sealed, with the count taken
+                             in the gather's first cycle.
+P5     HOLD_FOR_SEAL_ROOM    A fill seal finds the seal queue full of age    section 5.2
+                             seals. Fix: A1 holds an append that would
+                             fill a buffer without a free queue entry.
+=====  ====================  ==============================================  ========================
 
 16. Verification
 ================
 
 The self-checking testbench is written from this specification and *diorite-oab interface*, whose
 section 12 lists its runs. *diorite-oab design review* names the run that covers each reviewed
-case. The fence-storm window of the workload run gives the activity for power and IR.
+case and each model counterexample. The fence-storm window of the workload run gives the activity
+for power and IR.
+
+17. Open items
+==============
+
+The RTL differs from the protocol models, or from the plan, in the points below. None of these
+differences has been model-checked.
+
+#. Counts rise when an item leaves the decode stage to a slice lane or to bypass, and not at the
+   port handshake that the message model checks (M3). The RTL instead keeps an item of a source
+   behind every older item of that source in the other stream's input buffer, and at a regulator
+   drop it keeps records not yet steered and sends them on bypass, which is meant to prevent the
+   silent loss of M3. This rests on the regulator_drop run, and no model of it has been run.
+#. At a regulator drop the model discards the records in ingress, and the RTL keeps records not
+   yet steered and sends them on bypass after the drop is handled. The RTL also clears
+   CONTROL.aggregate, which the model does not hold.
+#. The message model lets a record pass an older item of the other stream only when both are
+   records for different destinations, and never lets a fence or quiet pass or be passed. The RTL
+   keeps order for each source only, and an empty fence or quiet leaves the input buffer past
+   records of other sources and during power transitions (section 7.2).
+#. The model holds a stream not ready while its offered item belongs to a stalled source. The RTL
+   accepts the item into the two-entry input buffer and holds it in the decode stage.
+#. The top reserves two arrival cycles for every grant across both pairs, where the plan reserved
+   them for each pair. Aggregated one-beat batches therefore leave at most one every two cycles,
+   and the fence storm's rate of 2 items per cycle rests on the workload run.
+#. The slice pipeline rules of sections 5.2 to 5.4 (P1 and P3 to P5) are checked by the pipeline
+   model. The testbench phases aimed at them are not complete, so for now the model is their only
+   specific check.
+#. The planned 22,000 cells per slice and 16,000 in the top are not met (section 1). The die of
+   section 12.2 is derived from the measured slice, and the top floorplan script sets its final
+   figure.
+#. Scan capture through the forced slice reset is not simulated. Only shift is.
