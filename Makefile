@@ -170,16 +170,19 @@ TOP_VIEWS      := $(SLICE_VIEWS)/oab_slice.lef $(SLICE_VIEWS)/oab_slice_slow.lib
 # and the floorplan stamp reruns the top whenever the views' content changes.
 TOP_VIEW_PREREQUISITE := $(if $(wildcard $(SLICE_VIEWS)/oab_slice.lef),,$(SLICE_VIEWS)/oab_slice.lef)
 
+TOP_LAYOUT_SETTINGS := $(TOP_SETTINGS) flow/oab_top/layout.mk
+
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SETTINGS)
 TOP_SDC_INPUTS := $(TOP_SDC) constraints/oab_top_interfaces.sdc flow/sdc_gate.tcl flow/gates.tcl
-TOP_FLOORPLAN_INPUTS := $(TOP_SETTINGS) $(TOP_VIEWS) \
-                    flow/oab_top/scan.tcl flow/oab_top/floorplan.tcl \
+TOP_FLOORPLAN_INPUTS := $(TOP_LAYOUT_SETTINGS) $(TOP_VIEWS) \
+                    constraints/oab_top_func.sdc constraints/oab_top_interfaces.sdc \
+                    flow/oab_top/scan.tcl flow/oab_top/floorplan.tcl flow/oab_top/layout.tcl \
                     flow/oab_top/pins.tcl flow/oab_top/macros.tcl \
                     flow/oab_top/pdn.tcl flow/oab_top/supplies.tcl flow/gates.tcl \
                     scripts/scan_swap.tcl
-TOP_GP_INPUTS  := $(TOP_SETTINGS) flow/oab_top/stitch.tcl flow/oab_top/place.tcl \
+TOP_GP_INPUTS  := $(TOP_LAYOUT_SETTINGS) flow/oab_top/stitch.tcl flow/oab_top/place.tcl \
                     flow/gates.tcl scripts/scan_stitch.tcl
-TOP_PLACE_INPUTS := $(TOP_SETTINGS)
+TOP_PLACE_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/oab_top/repair.tcl
 
 .PHONY: top-synth top-floorplan top-gp top-place top-timing top-check top-early \
         top-picture clean-top
@@ -223,8 +226,9 @@ $(TOP)/sdc_gate.log: $(TOP_RESULTS)/1_synth.odb
 	mv $@.tmp $@
 
 # Floorplan: scan flops, outline, pins, slices and memories, keep-out, taps,
-# power grid
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/sdc_gate.log $(TOP_STAMPS)/floorplan.stamp
+# power grid. Every mode's SDC must pass the gate first, but only the
+# netlist and the flow's own SDC rerun the floorplan.
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/floorplan.stamp | $(TOP)/sdc_gate.log
 	$(call orfs,oab_top) do-2_1_floorplan do-2_2_floorplan_macro \
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
@@ -245,10 +249,12 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/place.
 $(TOP)/placed.odb: $(TOP_RESULTS)/3_place.odb
 	cp $< $@
 
-# Floorplan and scan targets of the placed top
-top-check: $(TOP)/global_place.odb
-	CHECK_LEVEL=oab_top CHECK_ODB=$(TOP)/global_place.odb \
-	CHECK_SETTINGS=flow/oab_top/config.mk CHECK_LIMITS=signoff/oab_top.limits.toml \
+# Floorplan and scan targets of the placed top. Global placement spreads
+# cells over the keep-out and channels, which have no rows, and detailed
+# placement moves them out, so the check reads the placed database.
+top-check: $(TOP)/placed.odb
+	CHECK_LEVEL=oab_top CHECK_ODB=$(TOP)/placed.odb \
+	CHECK_SETTINGS=flow/oab_top/layout.mk CHECK_LIMITS=signoff/oab_top.limits.toml \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
 top-timing: $(TOP)/placed.odb
@@ -273,4 +279,5 @@ clean-top:
 ci:
 	NUM_CORES=$(or $(NUM_CORES),4) scripts/ci.sh
 
+-include flow/oab_slice/backend.mk
 -include formal/model.mk

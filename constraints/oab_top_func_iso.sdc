@@ -35,7 +35,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # The slices are off, so the clamp register in the power sequencer holds the
 # clamp enable at 1 and every slice output reaches the top as idle. The
-# register's scan flop has only the inverted output, which is held at 0.
+# kit's flop has only the inverted output, so its QN is held at 0.
 set_case_analysis 0 [get_pins {u_power.clamp_register*/QN}]
 
 source constraints/oab_top_interfaces.sdc

@@ -42,6 +42,14 @@ source constraints/oab_top_interfaces.sdc
 
 set scan_delay 4000
 
+# The tester also drives and samples the record, egress and ack ports at
+# 100 MHz in shift, so they take the scan budget in place of their
+# functional one.
+set_input_delay {*}$clk_outside -max $scan_delay $record_inputs
+set_output_delay {*}$clk_outside -max $scan_delay $record_outputs
+set_output_delay {*}$clk_outside -max $scan_delay $egress_outputs
+set_input_delay {*}$clk_outside -max $scan_delay $egress_inputs
+
 # Chains 0 to 18 shift on clk, chain 19 on pclk.
 set clk_scan_inputs {}
 set clk_scan_outputs {}

@@ -73,6 +73,9 @@ set targets [dict create \
     pin_cluster east \
     macro_orientations {fakeram_256x128 {R0 MX} fakeregfile_64x64 {R0 MX}} \
     keepouts {} \
+    aspect {} \
+    block_orientations {} \
+    channel {} \
     chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}
             {scan_in[2] scan_out[2] clk} {scan_in[3] scan_out[3] clk}} \
     supply_nets {VDD_AGG VSS}] \
@@ -86,9 +89,12 @@ set targets [dict create \
     macro_orientations {oab_slice {R0 MY MX R180} fakeram_256x64 {R0 MX}
                         fakeram7_64x256 {R0 MX} fakeregfile_64x64 {R0 MX}} \
     keepouts {{north_east 40.0 40.0 M1 M7}} \
+    aspect 1.2 \
+    block_orientations {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180} \
+    channel 12.0 \
     chains {{scan_in[16] scan_out[16] clk} {scan_in[17] scan_out[17] clk}
             {scan_in[18] scan_out[18] clk} {scan_in[19] scan_out[19] pclk}} \
-    supply_nets {VDD VSS}]]
+    supply_nets {VDD VDD_AGG VSS}]]
 set target [dict get $targets $level]
 
 # ----------------------------------------------------------------------------
@@ -209,6 +215,57 @@ foreach inst [$block getInsts] {
 result [expr { $wrong == {} && $macros > 0 }] macro_orientation \
   "$macros macros, [llength $wrong] in an orientation outside [dict get $target macro_orientations] or not fixed [lrange $wrong 0 3]"
 
+# Each slice copy in its own orientation, so that its pin edge faces the
+# spine and its pin corner the centre of the die
+set wanted [dict get $target block_orientations]
+if { $wanted != {} } {
+  set wrong {}
+  dict for {name orientation} $wanted {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [$inst getOrient] != $orientation } {
+      lappend wrong "$name [expr { $inst == "NULL" ? "missing" : [$inst getOrient] }]"
+    }
+  }
+  result [expr { $wrong == {} }] block_orientation "[dict size $wanted] slices, wrong: {$wrong}"
+}
+
+# ----------------------------------------------------------------------------
+# Outline and channels
+# ----------------------------------------------------------------------------
+
+set aspect [dict get $target aspect]
+if { $aspect != "" } {
+  set ratio [expr { double([$die dx]) / [$die dy] }]
+  result [expr { abs($ratio / $aspect - 1.0) <= 0.01 }] aspect \
+    [format "die %.1f x %.1f um, %.3f:1 (target %.1f:1 within 1%%)" [um [$die dx]] [um [$die dy]] $ratio $aspect]
+}
+
+# The gap between the west and east slices of each row is a plain channel
+# no wider than the limit, and it is blocked for placement.
+set widest [dict get $target channel]
+if { $widest != "" } {
+  set faults {}
+  foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set gap [um [expr { [$east_box xMin] - [$west_box xMax] }]]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if { [$box xMin] <= [$west_box xMax] && [$box xMax] >= [$east_box xMin] &&
+           [$box yMin] <= max([$west_box yMin], [$east_box yMin]) &&
+           [$box yMax] >= min([$west_box yMax], [$east_box yMax]) } {
+        set blocked 1
+      }
+    }
+    if { $gap > $widest + 0.001 || !$blocked } {
+      lappend faults [format "%s to %s %.2f um, blocked %d" $west $east $gap $blocked]
+    }
+    lappend gaps [format %.2f $gap]
+  }
+  result [expr { $faults == {} }] channels "gaps {$gaps} um, at most $widest, faults {$faults}"
+}
+
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
@@ -246,8 +303,29 @@ foreach keepout [dict get $target keepouts] {
       lappend missing M$number
     }
   }
-  result [expr { $inside == 0 && $placement && $missing == {} }] keepout_$corner \
-    "$width x $height um, $inside instances inside, placement blockage $placement, routing blockages missing on {$missing}"
+  set wires 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire xMax] > $x0 && [$wire yMax] > $y0 && [$wire xMin] < $x1 && [$wire yMin] < $y1 } {
+          if { [$wire isVia] } {
+            set via [$wire getTechVia]
+            if { $via == "NULL" } {
+              set via [$wire getBlockVia]
+            }
+            set layer [$via getBottomLayer]
+          } else {
+            set layer [$wire getTechLayer]
+          }
+          if { $layer != "NULL" && [string range [$layer getName] 1 end] <= [string range $top_layer 1 end] } {
+            incr wires
+          }
+        }
+      }
+    }
+  }
+  result [expr { $inside == 0 && $placement && $missing == {} && $wires == 0 }] keepout_$corner \
+    "$width x $height um, $inside instances inside, placement blockage $placement, routing blockages missing on {$missing}, $wires supply shapes on $bottom_layer to $top_layer"
 }
 
 # ----------------------------------------------------------------------------
@@ -345,8 +423,17 @@ foreach inst [$block getInsts] {
 if { [dict size $on_chain] != $scan_flops } {
   lappend faults "[expr { $scan_flops - [dict size $on_chain] }] scan flops on no chain"
 }
-if { $lengths != {} && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > [llength $lengths] } {
-  lappend faults "chain lengths $lengths are not balanced"
+# Chains of one clock are balanced against each other
+set by_clock {}
+foreach chain [dict get $target chains] length $lengths {
+  if { $length != "" } {
+    dict lappend by_clock [lindex $chain 2] $length
+  }
+}
+dict for {clock clock_lengths} $by_clock {
+  if { [tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > [llength $clock_lengths] } {
+    lappend faults "chain lengths $clock_lengths on $clock are not balanced"
+  }
 }
 result [expr { $faults == {} && $lengths != {} }] chains \
   "[llength $lengths] chains of $lengths flops, $scan_flops scan flops [lrange $faults 0 4]"

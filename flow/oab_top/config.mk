@@ -40,8 +40,6 @@ export TYP_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)
 export SYNTH_HIERARCHICAL   = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-export MAX_ROUTING_LAYER    = M7
+# Floorplan, placement and routing settings, which only the later stages
+# read
+include $(OAB_FLOW)/layout.mk

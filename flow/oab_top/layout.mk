@@ -1,0 +1,47 @@
+# ============================================================================
+# layout.mk
+# Floorplan, placement and routing settings of the oab_top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is derived from the slice's LEF and the macros' widths in
+# floorplan.tcl, which sets DIE_AREA and CORE_AREA before the floorplan is
+# initialized. Slices and memories are placed by script, never by the
+# macro placer.
+export CORE_MARGIN          = 1.08
+export PRE_FLOORPLAN_TCL    = $(OAB_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL        = $(OAB_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(OAB_FLOW)/macros.tcl
+export PDN_TCL              = $(OAB_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(OAB_FLOW)/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The top is sized by its wires, so its cells sit at a low mean density.
+# The target is the netlist's own lower bound plus a fifth, as in the
+# slice, which keeps each unit's cells close to the pins they serve.
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OAB_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(OAB_FLOW)/place.tcl
+
+# The routability estimate counts every tile over a slice, where only M7
+# is free, as overflowed (61% of the die), so it cannot steer the spine.
+# Congestion is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+export POST_RESIZE_TCL      = $(OAB_FLOW)/repair.tcl
+
+# Repair buffers on the nets from the north and south channel pins can
+# land over a slice, up to a slice height from the nearest row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {250 200}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER    = M7

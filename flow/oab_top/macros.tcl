@@ -1,0 +1,150 @@
+# ============================================================================
+# macros.tcl
+# Slices, egress memories, channels and keep-out of the top
+# ============================================================================
+
+source $::env(OAB_FLOW)/layout.tcl
+set regions [top_regions]
+dict with regions {}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set site_width 0.054
+
+proc snap { value step } {
+  return [expr { floor($value / $step + 1e-6) * $step }]
+}
+
+proc top_macros { master } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master } {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lsort -dictionary -index 0 $found]
+}
+
+proc top_place { name x y orientation } {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Slices
+# Each copy turns its pin edge toward the spine and its pin corner toward
+# the centre of the die, so bit i of SW lies below bit i of NW, and SE
+# below NE.
+set north_y [expr { $y1 - $slice_height }]
+top_place u_slice0 $x0 $north_y R0
+top_place u_slice1 $east_start $north_y MY
+top_place u_slice2 $x0 $y0 MX
+top_place u_slice3 $east_start $y0 R180
+
+# Egress memories
+# Both stacks face west with their M4 pins, centred on the spine so that
+# half of each lies on either side. The west stack holds the sequence
+# macros with the header register file at the centre line. The east stack
+# holds the FIFO data, bits 511 to 256 above the centre and 255 to 0 below,
+# matching the east pins. Macros above the centre are R0, those below MX.
+set stack_gap 2.0
+proc top_stack { entries x centre gap floor } {
+  set height [expr { -$gap }]
+  foreach entry $entries {
+    set master [[[ord::get_db_block] findInst $entry] getMaster]
+    set height [expr { $height + $gap + [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  }
+  set y [expr { $centre + $height / 2 }]
+  foreach entry $entries {
+    set master [[[ord::get_db_block] findInst $entry] getMaster]
+    set y [expr { $y - [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+    set orientation [expr { $y >= $centre - 1.0 ? "R0" : "MX" }]
+    top_place $entry [snap $x 0.054] [expr { $floor + [snap [expr { $y - $floor }] 0.270] }] $orientation
+    set y [expr { $y - $gap }]
+  }
+  return $height
+}
+
+set sequence [top_macros fakeram_256x64]
+set fifo [top_macros fakeram7_64x256]
+set header [top_macros fakeregfile_64x64]
+if { [llength $sequence] != 4 || [llength $fifo] != 4 || [llength $header] != 1 } {
+  utl::error FLW 960 "macros.tcl: expected 4 sequence, 4 FIFO and 1 header macro"
+}
+proc top_names { entries } {
+  set found {}
+  foreach entry $entries {
+    lappend found [lindex $entry 0]
+  }
+  return $found
+}
+lassign [top_names $sequence] sequence0 sequence1 sequence2 sequence3
+lassign [top_names $fifo] fifo0 fifo1 fifo2 fifo3
+
+set west_stack_x [expr { $column + $::top_pin_band }]
+lassign [top_master_size fakeram_256x64] sequence_width
+set east_stack_x [expr { $west_stack_x + $sequence_width + $::top_register_band }]
+set west_height [top_stack [list $sequence0 $sequence1 [lindex $header 0 0] $sequence2 $sequence3] \
+  $west_stack_x $spine_centre $stack_gap $y0]
+set east_height [top_stack [list $fifo1 $fifo3 $fifo0 $fifo2] $east_stack_x $spine_centre $stack_gap $y0]
+utl::info FLW 961 [format "column stacks at x = %.2f and %.2f um, %.1f and %.1f um high about y = %.2f um" \
+  $west_stack_x $east_stack_x $west_height $east_height $spine_centre]
+
+# Channels and keep-out
+# The channels between NW and NE and between SW and SE carry wires only.
+# The keep-out at the northeast corner holds the voltage and temperature
+# monitor, so it takes no cell and no wire below M8.
+proc um_to_dbu { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+proc top_blockage { x0 y0 x1 y1 } {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [um_to_dbu $x0] [um_to_dbu $y0] [um_to_dbu $x1] [um_to_dbu $y1]]
+  return $blockage
+}
+set keepout_box [list [expr { $die_width - $::top_keepout }] [expr { $die_height - $::top_keepout }] \
+  $die_width $die_height]
+set blocked [list \
+  [list $west_end $spine_north $east_start $y1] \
+  [list $west_end $y0 $east_start $spine_south] \
+  $keepout_box]
+foreach box $blocked {
+  top_blockage {*}$box
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout_box { um_to_dbu $value }]
+}
+
+# Rows leave the channels and the keep-out, so no tap or filler lands there.
+proc top_cut_rows { box } {
+  set block [ord::get_db_block]
+  lassign [lmap value $box { um_to_dbu $value }] bx0 by0 bx1 by1
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if { [$bbox xMax] <= $bx0 || [$bbox xMin] >= $bx1 || [$bbox yMax] <= $by0 || [$bbox yMin] >= $by1 } {
+      continue
+    }
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] ox oy
+    set count [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west_sites [expr { ($bx0 - $ox) / $spacing }]
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $ox $oy $orient HORIZONTAL $west_sites $spacing
+    }
+    set east_first [expr { ($bx1 - $ox + $spacing - 1) / $spacing }]
+    if { $east_first < $count } {
+      odb::dbRow_create $block ${name}_east $site [expr { $ox + $east_first * $spacing }] $oy $orient \
+        HORIZONTAL [expr { $count - $east_first }] $spacing
+    }
+  }
+}
+foreach box $blocked {
+  top_cut_rows $box
+}
+
+source $::env(OAB_ROOT)/flow/gates.tcl
+gate_macros {R0 MX MY R180}
