@@ -161,6 +161,7 @@ package oab_model;
     int          path;
     longint      power_good_at_accept;
     longint      behind_order;
+    longint      behind_other_order;
     longint      pair_index;
     int          state;
     longint      delivered_cycle;
@@ -212,6 +213,8 @@ package oab_model;
     longint      unacked_batch[SOURCES][$];
     int          empty_fence_worst;
     longint      last_delivery[SOURCES];
+    longint      done_cycle[2][SOURCES];
+    bit          done_error[2][SOURCES];
 
     // Batches
     logic [31:0] expected_sequence[DESTINATIONS];
@@ -235,6 +238,7 @@ package oab_model;
     logic [31:0] error_seen;
     logic [31:0] clean_at_drop;
     logic [31:0] failed_value;
+    logic [31:0] accepted_after_drop;
 
     function new();
       errors = 0;
@@ -256,6 +260,10 @@ package oab_model;
       for (int s = 0; s < SOURCES; s++) begin
         open_by_source[s].delete();
         last_delivery[s] = -1;
+        done_cycle[0][s] = -1;
+        done_cycle[1][s] = -1;
+        done_error[0][s] = 1'b0;
+        done_error[1][s] = 1'b0;
         barrier_order[s].delete();
         barrier_cycle[s].delete();
         unacked_order[s].delete();
@@ -290,6 +298,7 @@ package oab_model;
       error_seen = 32'h0;
       clean_at_drop = 32'h0;
       failed_value = 32'h0;
+      accepted_after_drop = 32'h0;
     endfunction
 
     function void fail(string text);
@@ -379,6 +388,7 @@ package oab_model;
       entry.path = path;
       entry.power_good_at_accept = power_good_cycles;
       entry.behind_order = pending[stream][int'(item[142:138])].valid ? pending[stream][int'(item[142:138])].order : -1;
+      entry.behind_other_order = pending[1-stream][int'(item[142:138])].valid ? pending[1-stream][int'(item[142:138])].order : -1;
       entry.state = STATE_OPEN;
       entry.delivered_cycle = 0;
       entry.payload = item[127:0];
@@ -395,6 +405,7 @@ package oab_model;
 
       if (drop_state == 1) begin
         possible_failed[entry.source] = 1'b1;
+        accepted_after_drop[entry.source] = 1'b1;
       end
     endfunction
 
@@ -453,6 +464,8 @@ package oab_model;
                        source, stream, name, command.quiet ? "quiet" : "fence"));
       end
       pending[stream][source].valid = 1'b0;
+      done_cycle[stream][source] = cycle;
+      done_error[stream][source] = error;
       commands_completed++;
       if (command.empty && cycle - command.cycle > empty_fence_worst) begin
         empty_fence_worst = int'(cycle - command.cycle);
@@ -579,6 +592,14 @@ package oab_model;
         fail($sformatf("record %0d of source %0d, accepted on stream %0d behind its %s of cycle %0d, left egress before that command completed",
                        id, entry.source, entry.stream, pending[entry.stream][entry.source].quiet ? "quiet" : "fence",
                        pending[entry.stream][entry.source].cycle));
+      end
+
+      // The stall of a source covers both streams
+      if (entry.behind_other_order >= 0 && pending[1-entry.stream][entry.source].valid
+          && pending[1-entry.stream][entry.source].order == entry.behind_other_order) begin
+        fail($sformatf("record %0d of source %0d, accepted on stream %0d at cycle %0d while its %s of cycle %0d was pending on stream %0d, left egress before that command completed",
+                       id, entry.source, entry.stream, entry.cycle, pending[1-entry.stream][entry.source].quiet ? "quiet" : "fence",
+                       pending[1-entry.stream][entry.source].cycle, 1 - entry.stream));
       end
 
       // Order for each source and destination pair
@@ -746,6 +767,7 @@ package oab_model;
       required_failed = 32'h0;
       error_seen = 32'h0;
       clean_at_drop = 32'h0;
+      accepted_after_drop = 32'h0;
       for (int s = 0; s < SOURCES; s++) begin
         if (open_by_source[s].num() != 0) begin
           possible_failed[s] = 1'b1;
@@ -781,6 +803,13 @@ package oab_model;
       end
       if ((value & ~possible_failed) != 0) begin
         fail($sformatf("FAILED reads %h, but sources %h had no record in flight at the drop", value, value & ~possible_failed));
+      end
+
+      // Complete batches in the top commit before the marking, so a source
+      // whose records all left egress is not failed
+      if ((value & possible_failed & ~required_failed & ~accepted_after_drop) != 0) begin
+        fail($sformatf("FAILED reads %h, but sources %h lost no record at the drop",
+                       value, value & possible_failed & ~required_failed & ~accepted_after_drop));
       end
       if ((error_seen & ~value) != 0) begin
         fail($sformatf("FAILED reads %h, but sources %h completed a command with done_error", value, error_seen & ~value));

@@ -1040,7 +1040,97 @@ module oab_tb;
     if (worst > SWEEP_FENCE_LIMIT) begin
       bench_fail($sformatf("fence during one-destination traffic took %0d cycles, limit %0d", worst, SWEEP_FENCE_LIMIT));
     end
+    stop_traffic();
+    wait_commands();
+    sweep_against_fill();
+    sweep_against_first_append();
+    fill_against_full_seal_queue();
     final_checks();
+  endtask
+
+  // Destination 0 (slice 0, buffer 0, bank 0) filled to seven, then the
+  // eighth put, or filled to six and then two puts in one cycle, while a
+  // fence token of source 8 sweeps bank 0. The delay steps over a whole pass,
+  // so the last appends meet the sweep's read and decision of row 0 in every
+  // phase. A batch sealed twice or a record lost fails in the scoreboard.
+  task automatic sweep_against_fill();
+    int base;
+    int delay;
+    for (int k = 0; k < 140; k++) begin
+      base = k < 70 ? 7 : 6;
+      delay = k % 70;
+      for (int i = 0; i < base; i++) begin
+        push_item(i < (base + 1) / 2 ? 0 : 1, make_record(8, 0), 0);
+      end
+      push_item(0, make_command(8, 1'b0), 0);
+      if (base == 7) begin
+        push_item(1, make_record(9, 0), delay);
+      end
+      else begin
+        push_item(0, make_record(9, 0), delay);
+        push_item(1, make_record(9, 0), delay + 1);
+      end
+      push_item(1, make_command(9, 1'b0), 0);
+      wait_queues();
+      wait_commands();
+    end
+  endtask
+
+  // A first put to a buffer whose descriptor still holds an old batch, while
+  // the age sweep runs at one tick. The put's own write must reach the sweep
+  // decision, or the seal reports the old slot source and the fence of the
+  // put's source never completes. The sources alternate, so the old source
+  // of slot 0 is always the other one, and a quiet of it follows.
+  task automatic sweep_against_first_append();
+    int source;
+    apb_write(REG_AGE_LIMIT, 32'h1);
+    for (int k = 0; k < 64; k++) begin
+      source = k % 2 == 0 ? 5 : 6;
+      push_item(0, make_record(source, k % 4 == 3 ? 17 : 0), k);
+      push_item(1, make_command(source, 1'b0), k + 1);
+      if (k % 8 == 7) begin
+        push_item(1, make_command(11 - source, 1'b1), 0);
+      end
+      wait_queues();
+      wait_commands();
+    end
+    apb_write(REG_AGE_LIMIT, 32'h0);
+  endtask
+
+  // Egress stopped, age limit one tick, many buffers of slice 0 each holding
+  // one to seven records, so that age seals fill the FIFO and the seal queue.
+  // Then eight puts to a further buffer of slice 0: its fill seal finds the
+  // seal queue full, so the append must wait. Nothing may be lost or sealed
+  // twice.
+  task automatic fill_against_full_seal_queue();
+    int count;
+    int buffers;
+    int destination;
+    apb_write(REG_AGE_LIMIT, 32'h1);
+    for (int k = 0; k < 4; k++) begin
+      ready_percent = 0;
+      buffers = 68 + 5 * k;
+      for (int b = 0; b < buffers; b++) begin
+        destination = destination_of(0, 8 + b);
+        count = 1 + random_below(4, 7);
+        for (int i = 0; i < count; i++) begin
+          push_item(i % 2, make_record(i % 2 == 0 ? 12 : 28, destination), 0);
+        end
+      end
+      wait_cycles(100 + 20 * k);
+      destination = destination_of(0, 200 + k);
+      for (int i = 0; i < 8; i++) begin
+        push_item(i % 2, make_record(i % 2 == 0 ? 13 : 29, destination), 0);
+      end
+      wait_cycles(80);
+      ready_percent = 100;
+      wait_queues();
+      for (int i = 0; i < DRAIN_LIMIT && model.open_records() != 0; i++) begin
+        @(posedge clk);
+      end
+      check(model.open_records() == 0, "records of the full seal queue case never left egress under the age sweep");
+    end
+    apb_write(REG_AGE_LIMIT, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1055,6 +1145,89 @@ module oab_tb;
       end
     end
     bench_fail("queued items were not accepted");
+  endtask
+
+  // Offer items on one stream until it has refused them for a while, then
+  // drop the items not yet offered
+  task automatic fill_until_stalled(input int stream, input int source, input int list[$], input int limit);
+    int stalled;
+    for (int i = 0; i < limit; i++) begin
+      push_item(stream, make_record(source, list[i % list.size()]), 0);
+    end
+    stalled = 0;
+    for (int i = 0; i < 2 * limit && stalled < 30; i++) begin
+      @(posedge clk);
+      stalled = (stream == 0 ? rec0_valid && !rec0_ready : rec1_valid && !rec1_ready) ? stalled + 1 : 0;
+    end
+    check(stalled >= 30, $sformatf("stream %0d never stalled behind %0d records with egress stopped", stream, limit));
+    gen_queue[stream].delete();
+    gen_gap[stream].delete();
+  endtask
+
+  // One source and destination split across the streams while the path of
+  // the destination is blocked: the older put is on the stream that is free
+  task automatic pair_across_blocked(input int blocked, input int destination, input int filler_list[$], input int gap);
+    int free;
+    free = 1 - blocked;
+    stop_traffic();
+    wait_commands();
+    ready_percent = 0;
+    stall_every = 0;
+    fill_until_stalled(blocked, 10 + 16 * blocked, filler_list, 900);
+    push_item(free, make_record(3, destination), 0);
+    for (int i = 0; i < 40 && (gen_queue[free].size() != 0 || (free == 0 ? rec0_valid : rec1_valid)); i++) begin
+      @(posedge clk);
+    end
+    if (gen_queue[free].size() == 0 && !(free == 0 ? rec0_valid : rec1_valid)) begin
+      $display("%s: put of source 3 accepted on free stream %0d while stream %0d was blocked", test_name, free, blocked);
+    end
+    else begin
+      $display("%s: put of source 3 not accepted on free stream %0d while stream %0d was blocked", test_name, free, blocked);
+    end
+    wait_cycles(gap);
+    push_item(blocked, make_record(3, destination), 0);
+    push_item(free, make_record(3, destination), 1);
+    push_item(blocked, make_record(3, destination), 0);
+    push_item(free, make_record(3, destination), 0);
+    wait_cycles(30);
+    ready_percent = 100;
+    wait_queues();
+  endtask
+
+  // Two streams share one source and two destinations under stop-and-go
+  // egress, so that puts of one pair wait on both streams
+  task automatic shared_pair_traffic(input int list[$], input int cycles);
+    stop_traffic();
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 3, 3, 0, 0, 60);
+    set_random(1, 3, 3, 0, 0, 60);
+    ready_percent = 70;
+    stall_every = 90;
+    stall_length = 50;
+    wait_cycles(cycles);
+    stall_every = 0;
+    ready_percent = 100;
+    stop_traffic();
+  endtask
+
+  // An empty fence or quiet on one stream, then items of the same source on
+  // the other stream in the next cycles. The stall covers both streams, so
+  // no later put leaves before the completion (checked by the model).
+  task automatic command_then_other_stream(input int first, input int source, input bit quiet, input int gap,
+                                           input bit second_command, input int destination);
+    push_item(first, make_command(source, quiet), 0);
+    if (second_command) begin
+      push_item(1 - first, make_command(source, 1'b0), gap);
+      push_item(1 - first, make_record(source, destination), 0);
+    end
+    else begin
+      push_item(1 - first, make_record(source, destination), gap);
+      push_item(1 - first, make_record(source, destination), 0);
+    end
+    push_item(first, make_record(source, destination), 0);
+    wait_queues();
+    wait_commands();
   endtask
 
   task automatic run_fences();
@@ -1139,6 +1312,85 @@ module oab_tb;
       push_item(1, make_command(9, 1'b0), 0);
       wait_queues();
       wait_commands();
+    end
+
+    // A fence of source 3 on stream 0 while stream 1 offers puts of source 3
+    // in every cycle, age limit 0. The later puts are held on both streams
+    // until the completion, and the fence completes.
+    for (int g = 0; g < 4; g++) begin
+      int     ids[$];
+      int     held;
+      longint fence_order;
+      longint accepted_cycle;
+      logic [143:0] item;
+      push_item(0, make_record(3, 0), 0);
+      push_item(0, make_command(3, 1'b0), 0);
+      for (int i = 0; i < 16; i++) begin
+        item = make_record(3, i % 2 == 0 ? 0 : 17);
+        ids.push_back(id_of_payload(item[127:0]));
+        push_item(1, item, i == 0 ? g : 0);
+      end
+      for (int i = 0; i < 20 && !model.is_pending(0, 3); i++) begin
+        @(posedge clk);
+      end
+      check(model.is_pending(0, 3), "fence of source 3 on stream 0 was not accepted");
+      fence_order = model.pending[0][3].order;
+      accepted_cycle = model.pending[0][3].cycle;
+      for (int i = 0; i < DRAIN_LIMIT && model.is_pending(0, 3); i++) begin
+        @(posedge clk);
+      end
+      check(!model.is_pending(0, 3), $sformatf("fence of source 3 accepted at cycle %0d never completed while stream 1 offered puts of source 3",
+                                              accepted_cycle));
+      held = 0;
+      foreach (ids[i]) begin
+        if (model.records.exists(ids[i]) && model.records[ids[i]].order > fence_order) begin
+          held++;
+        end
+      end
+      $display("fences: fence of source 3 with stream 1 offering its puts from gap %0d completed after %0d cycles, %0d later puts accepted at the port meanwhile",
+               g, model.done_cycle[0][3] - accepted_cycle, held);
+      wait_queues();
+      push_item(0, make_command(3, 1'b0), 0);
+      wait_queues();
+      wait_commands();
+    end
+
+    // An empty fence or quiet on one stream, then a fence or puts of its
+    // source on the other stream in the next cycles
+    for (int g = 0; g < 4; g++) begin
+      command_then_other_stream(1, 5, 1'b0, g, 1'b1, 0);
+      command_then_other_stream(0, 5, g % 2 == 1, g, 1'b1, 17);
+      command_then_other_stream(1, 5, g % 2 == 0, g, 1'b0, 5);
+    end
+
+    // Fence 1 completes while its token's pass still runs, then a put to the
+    // same buffer and fence 2 arrive in one cycle on the two streams. Fence 2
+    // restarts the pass, so the put is swept.
+    for (int k = 0; k < 8; k++) begin
+      int     destination;
+      longint started;
+      destination = destination_of(k % 4, 16 * (k / 4) + 4 * (k % 4) + k % 4);
+      for (int i = 0; i < 8; i++) begin
+        push_item(i % 2, make_record(6, destination), 0);
+      end
+      push_item(1, make_command(6, 1'b0), 0);
+      wait_queues();
+      for (int i = 0; i < DRAIN_LIMIT && model.is_pending(1, 6); i++) begin
+        @(posedge clk);
+      end
+      wait_cycles(k % 3);
+      push_item(0, make_record(6, destination), 0);
+      push_item(1, make_command(6, 1'b0), 0);
+      wait_queues();
+      started = model.pending[1][6].valid ? model.pending[1][6].cycle : cycle;
+      for (int i = 0; i < DRAIN_LIMIT && model.is_pending(1, 6); i++) begin
+        @(posedge clk);
+      end
+      check(!model.is_pending(1, 6), $sformatf("second fence of source 6 accepted at cycle %0d never completed", started));
+      if (model.done_cycle[1][6] - started > SWEEP_FENCE_LIMIT) begin
+        bench_fail($sformatf("second fence of source 6 within one pass took %0d cycles, limit %0d",
+                             model.done_cycle[1][6] - started, SWEEP_FENCE_LIMIT));
+      end
     end
 
     // Both streams share sources and a few destinations under egress
@@ -1234,6 +1486,18 @@ module oab_tb;
     // Empty fences at the head and the tail of the input buffer
     for (int k = 0; k < 4; k++) begin
       fence_behind_full(k % 2, 1 + k / 2);
+    end
+
+    // One source and destination split across the streams while the bypass
+    // path is busy
+    list = '{40, 41, 42, 43};
+    for (int k = 0; k < 6; k++) begin
+      pair_across_blocked(k % 2 == 0 ? 0 : 1, 1, list, k / 2);
+    end
+    list = '{1, 2};
+    shared_pair_traffic(list, 1200);
+    for (int g = 0; g < 4; g++) begin
+      command_then_other_stream(g % 2, 7, g >= 2, g % 3, 1'b0, 1);
     end
     final_checks();
   endtask
@@ -1447,7 +1711,83 @@ module oab_tb;
     set_random(0, 0, 15, 16, 50, 100);
     set_random(1, 16, 31, 16, 50, 100);
     wait_cycles(300);
+    drop_with_put_in_ingress(list);
     final_checks();
+  endtask
+
+  // Egress stopped, so the FIFO is full, complete batches of source 14 wait
+  // in the top and slice 1 has no credit. A put of source 3 for slice 1 is
+  // accepted and held in ingress, and pwr_agg_ok drops before it reaches the
+  // slice. The put is lost, so source 3 must be failed and its quiet must
+  // complete with done_error. A source whose batches all commit after the
+  // drop must not be failed.
+  task automatic drop_with_put_in_ingress(input int others[$]);
+    int          fillers[$];
+    int          held_id;
+    bit          held;
+    logic [143:0] item;
+    logic [31:0] failed;
+    stop_traffic();
+    drain();
+    gen_mode[0] = GEN_QUEUE;
+    gen_mode[1] = GEN_QUEUE;
+    ready_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      push_item(1, make_record(14, destination_of(2, 20)), 0);
+    end
+    wait_queues();
+    for (int k = 0; k < 4; k++) begin
+      fillers.push_back(destination_of(1, 9 + 16 * k));
+    end
+    fill_until_stalled(0, 10, fillers, 900);
+    item = make_record(3, 1);
+    held_id = id_of_payload(item[127:0]);
+    push_item(1, item, 0);
+    for (int i = 0; i < 40 && !model.records.exists(held_id); i++) begin
+      @(posedge clk);
+    end
+    held = model.records.exists(held_id);
+    wait_cycles(4);
+
+    // Drop of power-good with the put held
+    @(negedge clk);
+    regulator_fault = 1'b1;
+    record_path = PATH_EITHER;
+    model.regulator_drop();
+    if (held) begin
+      $display("regulator_drop: third drop at cycle %0d, put %0d of source 3 for slice 1 held in ingress", cycle, held_id);
+    end
+    else begin
+      $display("regulator_drop: third drop at cycle %0d, put of source 3 not accepted while slice 1 had no credit", cycle);
+    end
+    push_item(1, make_command(3, 1'b1), 2);
+    wait_cycles(2);
+    regulator_fault = 1'b0;
+    ready_percent = 100;
+    for (int i = 0; i < DRAIN_LIMIT && model.is_pending(1, 3); i++) begin
+      @(posedge clk);
+    end
+    check(!model.is_pending(1, 3), "quiet of source 3 after the drop never completed");
+    wait_cycles(200);
+    stop_traffic();
+    wait_cycles(100);
+    model.declare_lost();
+    if (held) begin
+      check(model.delivered_cycle(held_id) < 0,
+            $sformatf("put %0d of source 3 held in ingress at the drop left egress", held_id));
+      check(model.done_error[1][3], "quiet of source 3, whose held put was lost at the drop, completed without done_error");
+    end
+    disable_aggregation(32'h0);
+    wait_commands();
+    apb_read(REG_FAILED, failed);
+    $display("regulator_drop: FAILED 0x%08h after the third drop", failed);
+    model.failed_register(failed);
+    if (model.errors != 0) begin
+      bench_fail(model.first_error);
+    end
+    apb_write(REG_FAILED, failed);
+    expect_register(REG_FAILED, 32'hFFFF_FFFF, 32'h0, "FAILED after clearing");
+    model.failed_cleared();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1765,6 +2105,18 @@ module oab_tb;
       ready_percent = 100;
       wait_commands();
     end
+
+    // One source and destination split across the streams while slice 1
+    // has no credit
+    list.delete();
+    for (int k = 0; k < 4; k++) begin
+      list.push_back(destination_of(1, 9 + 16 * k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      pair_across_blocked(k % 2 == 0 ? 0 : 1, 1, list, k / 2);
+    end
+    list = '{1, destination_of(1, 9), 0};
+    shared_pair_traffic(list, 1500);
     final_checks();
   endtask
 
