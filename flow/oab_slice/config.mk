@@ -64,3 +64,24 @@ export POST_GLOBAL_PLACE_TCL = $(OAB_FLOW)/place.tcl
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER    = M6
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The macros' clock pins stay off the tree builder and join the register
+# tree after it. Timing repair follows a second read of the SDC on the
+# built tree, so the port budgets count from the mean clock arrival.
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL          = $(OAB_FLOW)/cts.tcl
+export POST_CTS_TCL         = $(OAB_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export OAB_FUNC_SDC         = $(OAB_ROOT)/constraints/oab_slice_func.sdc
+
+# ----------------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(OAB_FLOW)/route.tcl
+export PWR_NETS_VOLTAGES    = VDD_AGG 0.63
+export POST_FINAL_REPORT_TCL = $(OAB_FLOW)/final.tcl

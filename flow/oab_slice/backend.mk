@@ -1,0 +1,91 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing and hand-off views of oab_slice
+# ============================================================================
+
+SLICE_HANDOFF  := $(SLICE)/handoff
+SLICE_HANDOFF_FILES := oab_slice.lef oab_slice_slow.lib oab_slice_typ.lib \
+                  oab_slice_fast.lib oab_slice.v oab_slice.spef
+
+SLICE_CTS_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/cts.tcl flow/oab_slice/cts_repair.tcl
+SLICE_GRT_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/route.tcl
+SLICE_ROUTE_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/tracks.tcl
+SLICE_FINAL_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/final.tcl
+SLICE_HANDOFF_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/handoff.tcl
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-signoff-views
+
+slice-cts: $(SLICE)/cts.odb
+slice-grt: $(SLICE)/global_route.odb
+slice-route: $(SLICE)/routed.odb
+slice-final: $(SLICE)/synth.v $(SLICE)/final.odb $(SLICE)/final.gds
+
+$(SLICE_STAMPS)/cts.stamp: FORCE
+	@$(call stamp,$@) $(SLICE_CTS_INPUTS)
+
+$(SLICE_STAMPS)/grt.stamp: FORCE
+	@$(call stamp,$@) $(SLICE_GRT_INPUTS)
+
+$(SLICE_STAMPS)/route.stamp: FORCE
+	@$(call stamp,$@) $(SLICE_ROUTE_INPUTS)
+
+$(SLICE_STAMPS)/final.stamp: FORCE
+	@$(call stamp,$@) $(SLICE_FINAL_INPUTS)
+
+$(SLICE_STAMPS)/handoff.stamp: FORCE
+	@$(call stamp,$@) $(SLICE_HANDOFF_INPUTS)
+
+# Clock tree, macro clock pins and repair on the built tree
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.stamp
+	$(call orfs,oab_slice) do-4_1_cts do-4_cts
+
+$(SLICE)/cts.odb: $(SLICE_RESULTS)/4_cts.odb
+	cp $< $@
+
+# Global routing and repair on its parasitics
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt.stamp
+	$(call orfs,oab_slice) do-5_1_grt
+
+$(SLICE)/global_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	cp $< $@
+
+# Detailed routing and filler cells
+# The M4 tracks move onto the macro pins ahead of detailed routing only,
+# so the placed and globally routed stages keep the platform's tracks.
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.stamp
+	$(call orfs,oab_slice) PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/oab_slice/tracks.tcl \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE)/routed.odb: $(SLICE_RESULTS)/5_route.odb
+	cp $< $@
+
+# Extraction, final report and GDS
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final.stamp
+	$(call orfs,oab_slice) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(call orfs,oab_slice) do-gds
+
+$(SLICE)/final.odb: $(SLICE_RESULTS)/6_final.odb
+	cp $< $@
+
+$(SLICE)/final.gds: $(SLICE_RESULTS)/6_final.gds
+	cp $< $@
+
+# Hand-off views, one session a corner, from the routed slice
+$(SLICE_HANDOFF)/oab_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/handoff.stamp
+	mkdir -p $(SLICE_HANDOFF)
+	for corner in slow typ fast; do \
+	  OAB_HANDOFF_DIR=$(SLICE_HANDOFF) $(call orfs,oab_slice) CORNERS=$$corner \
+	    RUN_SCRIPT=$(ROOT)/flow/oab_slice/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner run > /dev/null || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/oab_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF)/oab_slice.spef
+
+# The published views change only when their content does, so the top's
+# stamps see no change from a rebuild that gives the same views.
+slice-signoff-views: $(SLICE_HANDOFF)/oab_slice.lef
+	mkdir -p $(SLICE_VIEWS)
+	for file in $(SLICE_HANDOFF_FILES); do \
+	  cmp -s $(SLICE_HANDOFF)/$$file $(SLICE_VIEWS)/$$file || cp $(SLICE_HANDOFF)/$$file $(SLICE_VIEWS)/$$file; \
+	done
