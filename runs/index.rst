@@ -1,0 +1,24 @@
+==========
+Run table
+==========
+
+Each deciding run of the flow is listed below with the stage it reached.
+Timing is at the slow corner with ideal clocks and placement parasitics,
+and hold is at the fast corner where the run reported it (n/a where it was
+not read). Cells are the placed standard cells without taps and macros.
+The slice runs are described in *Slice placement timing closure* and the
+top run in *Top placement, first*. Synthesis counts are in *First synthesis
+and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
+and mutants*.
+
+========  ======  =======  =========  ==========  =========  ========  =======  ======
+Run       Level   Stage    WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC      Cells
+========  ======  =======  =========  ==========  =========  ========  =======  ======
+slice 0   slice   placed   -140.8     -77,943.7   n/a        not run   not run  39,415
+slice 1   slice   placed   -152.9     -2,485.3    n/a        not run   not run  40,090
+slice 2   slice   placed   -92.4      -2,546.8    +0.3       not run   not run  38,893
+slice 3   slice   placed   -60.3      -838.6      n/a        not run   not run  38,610
+slice 4   slice   placed   -134.3     -8,112.8    n/a        not run   not run  37,697
+slice 5   slice   placed   -18.3      -123.3      +0.8       not run   not run  37,808
+top 1     top     placed   -596.8     -76,498.7   -8.8       not run   not run  38,878
+========  ======  =======  =========  ==========  =========  ========  =======  ======
