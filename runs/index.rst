@@ -7,7 +7,7 @@ Timing is at the slow corner with ideal clocks and placement parasitics,
 and hold is at the fast corner where the run reported it (n/a where it was
 not read). Cells are the placed standard cells without taps and macros.
 The slice runs are described in *Slice placement timing closure* and the
-top run in *Top placement, first*. Synthesis counts are in *First synthesis
+top run in *Top placement, first*. Slice run 6 is in *Slice routing, first trial*; its detailed route stopped on unroutable macro pins. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -21,4 +21,5 @@ slice 3   slice   placed   -60.3      -838.6      n/a        not run   not run  
 slice 4   slice   placed   -134.3     -8,112.8    n/a        not run   not run  37,697
 slice 5   slice   placed   -18.3      -123.3      +0.8       not run   not run  37,808
 top 1     top     placed   -596.8     -76,498.7   -8.8       not run   not run  38,878
+slice 6   slice   GRT      -4.4       n/a         -9.8       0         not run  n/a
 ========  ======  =======  =========  ==========  =========  ========  =======  ======
