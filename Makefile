@@ -310,7 +310,9 @@ handoff:
 
 signoff: handoff
 	status=0; \
-	signoff run signoff/oab_slice.toml --out $(BUILD)/signoff/oab_slice || status=1; \
-	signoff run signoff/oab_top.toml --out $(BUILD)/signoff/oab_top || status=1; \
-	$(MAKE) flat-timing four-state scan-flush || status=1; \
+	signoff run signoff/oab_slice.toml --record --out $(BUILD)/signoff/oab_slice || status=1; \
+	signoff run signoff/oab_top.toml --record --out $(BUILD)/signoff/oab_top || status=1; \
+	for check in flat-timing four-state scan-flush bist-gate scan-capture; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
 	exit $$status

@@ -142,18 +142,23 @@ proc clock_gate_place { gate centre } {
 # Gates, regions and copies
 # ----------------------------------------------------------------------------
 
-# Radius in um, minimum in sinks
-proc clock_gates_clone { radius minimum } {
+# Radius in um, minimum in sinks. Only the gates named in selected are
+# cloned when that list is given.
+proc clock_gates_clone { radius minimum { selected {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr { $radius * $dbu }]
 
   set gates {}
   foreach inst [$block getInsts] {
-    if { [string match ICG* [[$inst getMaster] getName]] } {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { $selected == {} || [$inst getName] in $selected } {
       lappend gates $inst
     }
   }
+  set ::clock_gates_cloned {}
 
   set clones 0
   set removed_total 0
@@ -191,6 +196,7 @@ proc clock_gates_clone { radius minimum } {
       set after [expr { max($after, [clock_gate_radius $region $region_centre] / $dbu) }]
       if { $region_index == 0 } {
         clock_gate_place $gate $region_centre
+        lappend ::clock_gates_cloned [$gate getName]
         incr region_index
         continue
       }
@@ -211,6 +217,7 @@ proc clock_gates_clone { radius minimum } {
         $iterm connect $copy_net
       }
       clock_gate_place $copy $region_centre
+      lappend ::clock_gates_cloned $name
       lappend names $name
       incr clones
       incr region_index
@@ -284,6 +291,77 @@ proc clock_gate_pad { iterm master index } {
   $buffer setPlacementStatus PLACED
 }
 
+# Nets up a clock input's branch through the tree's buffers, each with the
+# arrival at its driver in ps and the Manhattan distance of that driver
+# from the input in um, nearest first
+proc clock_gate_branch { iterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set branch {}
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      break
+    }
+    set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr { (abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) }]
+    lappend branch [list $net [get_property $pin arrival_max_rise] $distance]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $branch
+}
+
+# A late clock gate one size up, while a larger one exists
+# Copies keep the original's ICGx1, which at the top's far corners drove
+# the first buffer of its subtree with 79 ps of slew and took 55 ps.
+proc clock_gate_upsize { gate } {
+  set sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+  set position [lsearch -exact $sizes [[$gate getMaster] getName]]
+  if { $position < 0 || $position == [llength $sizes] - 1 } {
+    return 0
+  }
+  $gate swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $position + 1 }]]]
+  return 1
+}
+
+# A late input fed from a net further up its branch through a new buffer
+# beside it. A new buffer is taken to cost one step. Nets whose driver lies
+# more than 150 um away are not used. The builder places its delay chains
+# up to about 100 um from the gates they serve, and the next round corrects
+# what the wire to the new buffer adds.
+proc clock_gate_hop { iterm branch offset step master index } {
+  if { [llength $branch] < 2 } {
+    return 0
+  }
+  set here [lindex [lindex $branch 0] 1]
+  set best ""
+  set best_offset $offset
+  foreach entry [lrange $branch 1 end] {
+    lassign $entry net arrival distance
+    if { $distance > 150.0 } {
+      continue
+    }
+    set moved [expr { $offset - ($here - $arrival) + $step }]
+    if { abs($moved) < abs($best_offset) - $step / 2 } {
+      set best $net
+      set best_offset $moved
+    }
+  }
+  if { $best == "" } {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  clock_gate_pad $iterm $master $index
+  return 1
+}
+
 # The tree builder balances the gates' subtrees only on average, which
 # left copies of one gate from 52 ps early to 33 ps late against the
 # ungated registers. Each clock input listed ({iterm pins}: a gate's CLK
@@ -298,11 +376,20 @@ proc clock_gate_pad { iterm master index } {
 # which made the other gates on the same source net look up to 38 ps
 # early. Every input of a round is therefore timed before any is changed,
 # and the parasitics are estimated again between rounds.
-proc clock_gates_balance { inputs master_name step rounds } {
+#
+# The target is the ungated registers' mean, or the mean of the clock pins
+# given as targets. With hop set, a late gate that no earlier round padded
+# is fed through a new buffer from the net further up its branch that
+# brings it nearest the target, or else sized up. The builder's delay
+# chains and the copies' small gates left such inputs up to 57 ps late at
+# the top.
+proc clock_gates_balance { inputs master_name step rounds { targets {} } { hop 0 } } {
   set master [[ord::get_db] findMaster $master_name]
-  set registers {}
-  foreach register $::clock_tree_registers {
-    lappend registers [sta::find_pin [[lindex $register 0] getName]/CLK]
+  set registers $targets
+  if { $registers == {} } {
+    foreach register $::clock_tree_registers {
+      lappend registers [sta::find_pin [[lindex $register 0] getName]/CLK]
+    }
   }
 
   set index 0
@@ -317,11 +404,20 @@ proc clock_gates_balance { inputs master_name step rounds } {
     set worst_late 0.0
     set latest ""
     set offsets {}
+    set branches {}
     foreach input $inputs {
       lassign $input iterm pins
-      lappend offsets [expr { [clock_gate_mean_arrival $pins] - $target }]
+      set offset [expr { [clock_gate_mean_arrival $pins] - $target }]
+      lappend offsets $offset
+      if { $hop && $offset > $step / 2 } {
+        lappend branches [clock_gate_branch $iterm]
+      } else {
+        lappend branches {}
+      }
     }
-    foreach input $inputs offset $offsets {
+    set hopped 0
+    set upsized 0
+    foreach input $inputs offset $offsets branch $branches {
       lassign $input iterm pins
       set worst_early [expr { min($worst_early, $offset) }]
       if { $offset > $worst_late } {
@@ -336,6 +432,15 @@ proc clock_gates_balance { inputs master_name step rounds } {
         incr late
         set driver [[$net getFirstOutput] getInst]
         if { ![string match clkbuf_balance_* [$driver getName]] } {
+          if { !$hop } {
+            continue
+          }
+          if { [clock_gate_hop $iterm $branch $offset $step $master $index] } {
+            incr index
+            incr hopped
+          } elseif { [clock_gate_upsize [$iterm getInst]] } {
+            incr upsized
+          }
           continue
         }
         $iterm disconnect
@@ -362,8 +467,9 @@ proc clock_gates_balance { inputs master_name step rounds } {
       }
     }
     utl::info FLW 927 [format "round %d: %d clock inputs against %.1f ps, %.1f to %+.1f ps,\
-      %d early took %d buffers, %d late gave back %d (latest %s)" $round [llength $inputs] $target \
-      $worst_early $worst_late $early $added $late $returned $latest]
+      %d early took %d buffers, %d late gave back %d, upsized %d and moved up %d (latest %s)" \
+      $round [llength $inputs] $target $worst_early $worst_late $early $added $late $returned \
+      $upsized $hopped $latest]
   }
 
   # Offsets left
@@ -385,10 +491,14 @@ proc clock_gates_balance { inputs master_name step rounds } {
     [llength $inputs] $target $worst_early $worst_late $latest]
 }
 
-# Gate clock inputs and their registers, for clock_gates_balance
-proc clock_gates_inputs { } {
+# Gate clock inputs and their registers, for clock_gates_balance, of the
+# gates named in selected when that list is given
+proc clock_gates_inputs { { selected {} } } {
   set inputs {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if { $selected != {} && [$inst getName] ni $selected } {
+      continue
+    }
     if { [string match ICG* [[$inst getMaster] getName]] } {
       set pins [clock_gate_leaf_pins [[$inst findITerm GCLK] getNet]]
       if { $pins != {} } {
@@ -397,4 +507,82 @@ proc clock_gates_inputs { } {
     }
   }
   return $inputs
+}
+
+# Clock pins of every flip-flop of the level, hardened blocks and memories
+# left out
+proc clock_gates_register_pins { } {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { ![[$inst getMaster] isBlock] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Gates of the port registers
+# ----------------------------------------------------------------------------
+
+# Clock gates in front of the registers that input ports feed or that
+# drive output ports, the scan chains' first and last flops among them.
+# Hardened blocks are left out, since their pins are not registers of this
+# level.
+proc clock_gates_of_ports { } {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if { $name in {clk pclk} } {
+      continue
+    }
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [get_ports -filter "direction == output"] {
+    lappend outputs $port
+  }
+
+  # Registers at the far end of every port path
+  set registers {}
+  foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 200000 \
+    -endpoint_path_count 1] {
+    if { [[$end pin] is_top_level_port] } {
+      continue
+    }
+    set cell [get_cells -of_objects [$end pin]]
+    dict set registers [get_full_name $cell] $cell
+  }
+  foreach end [find_timing_paths -path_delay max -to $outputs -group_path_count 200000 \
+    -endpoint_path_count 1] {
+    set start [[[$end path] start_path] pin]
+    if { [$start is_top_level_port] } {
+      continue
+    }
+    set cell [get_cells -of_objects $start]
+    dict set registers [get_full_name $cell] $cell
+  }
+
+  set gates {}
+  set gated 0
+  set ungated 0
+  dict for {name cell} $registers {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst == "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    if { [$inst findITerm CLK] == "NULL" } {
+      continue
+    }
+    set gate [clock_tree_gate_of $inst]
+    if { $gate == "" } {
+      incr ungated
+      continue
+    }
+    incr gated
+    dict set gates [$gate getName] 1
+  }
+  utl::info FLW 929 "port registers: $gated behind [dict size $gates] clock gates, $ungated ungated"
+  return [dict keys $gates]
 }

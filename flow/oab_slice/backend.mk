@@ -9,9 +9,10 @@ SLICE_HANDOFF  := $(SLICE)/handoff
 # their results depend on the thread count.
 SLICE_BACKEND_CORES := 8
 
-# The ECO runs on four threads, pinned like the stages above. Its detailed
-# route sweeps the whole die and takes about 24 GB at that count.
-SLICE_ECO_CORES := 4
+# The ECO runs on eight threads, pinned like the stages above. Its
+# detailed route sweeps the whole die and takes about 23 GB, so nothing
+# else that routes may run beside it.
+SLICE_ECO_CORES := 8
 SLICE_HANDOFF_FILES := oab_slice.lef oab_slice_slow.lib oab_slice_typ.lib \
                   oab_slice_fast.lib oab_slice.v oab_slice.spef oab_slice.gds \
                   oab_slice_clock_slow.txt oab_slice_clock_typ.txt oab_slice_clock_fast.txt

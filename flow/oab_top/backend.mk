@@ -13,11 +13,11 @@ TOP_HANDOFF_FILES := oab_top.lef oab_top_slow.lib oab_top_typ.lib oab_top_fast.l
 # their results depend on the thread count.
 TOP_BACKEND_CORES := 8
 
-# The ECO runs on four threads, pinned like the stages above.
-TOP_ECO_CORES := 4
+# The ECO runs on eight threads, pinned like the stages above.
+TOP_ECO_CORES := 8
 
 TOP_CTS_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/oab_top/cts.tcl flow/oab_top/cts_repair.tcl \
-                  flow/clock_tree.tcl flow/clock_figures.tcl flow/oab_top/trunk.tcl \
+                  flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_figures.tcl flow/oab_top/trunk.tcl \
                   flow/oab_top/root_delay.tcl $(SLICE_CLOCK_FILES)
 TOP_GRT_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/oab_top/route.tcl
 TOP_ROUTE_INPUTS := $(TOP_LAYOUT_SETTINGS)

@@ -15,6 +15,16 @@ set_wire_rc -clock -layer M5
 source $::env(OAB_ROOT)/flow/oab_top/trunk.tcl
 trunk_prepare
 
+# Port register gates copied by region
+# The egress port gate alone spans the east edge, and its subtree left the
+# output registers up to 157 ps after the register mean. Copying every
+# gate deepened the whole tree by 208 ps, so only the gates of registers
+# on port paths are copied.
+source $::env(OAB_ROOT)/flow/clock_tree.tcl
+source $::env(OAB_ROOT)/flow/clock_gates.tcl
+clock_gates_clone 30 16 [clock_gates_of_ports]
+detailed_placement -max_displacement {250 200}
+
 # Scan chains by final placement, lock-up latches
 # The latches are placed before the tree, so each one is a sink of the
 # branch that clocks it.

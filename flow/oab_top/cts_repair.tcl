@@ -14,6 +14,13 @@ trunk_build
 # Root delay against the slices' insertion
 source $::env(OAB_ROOT)/flow/oab_top/root_delay.tcl
 
+# Port register gates balanced against every register
+# Each gate copy early against the mean of all registers takes delay
+# buffers, and each late one is fed from further up its branch.
+source $::env(OAB_ROOT)/flow/clock_gates.tcl
+clock_gates_balance [clock_gates_inputs $::clock_gates_cloned] BUFx4_ASAP7_75t_L 30.0 4 \
+  [clock_gates_register_pins] 1
+
 # Lock-up latches at the slice scan inputs
 source $::env(OAB_ROOT)/scripts/scan_stitch.tcl
 scan_lockup_slice_clocks
