@@ -668,10 +668,41 @@ Slice minimum output delay          10 pin to register + 20 capture offset      
 Setup left to the top, lanes        888.9 - 311.1 - 27 - 30 offset - 27.3 OCV     493.5 ps
 ==================================  ============================================  ============
 
-The top's registers missed the 30 ps window about their mean at this stage. The registers that
-drive output ports lay 648 to 855 ps and those fed by input ports 497 to 729 ps at the slow corner,
-because the egress and ingress gates' subtrees span up to 200 um. Cloning the top's gates by region,
-as the slice does, made the builder's balancing deeper still (mean 906.6 ps), and is not used.
+The top's port registers missed the 30 ps window about their mean in that run. The registers
+that drive output ports lay 648 to 855 ps and those fed by input ports 497 to 729 ps at the slow
+corner, because one gate clocked the 577 egress port registers across 182.5 um of the east edge
+and the ingress skid gates sat up to 92 um from their registers. Cloning all of the top's gates by
+region made the builder's balancing deeper still (mean 906.6 ps). The flow therefore finds the
+gates of the port registers by timing query, scan ports included, and copies only those 8 gates by
+region, 35 copies in all. After the root delay each copy is balanced against the mean of all
+registers: an early copy takes BUFx4 buffers, and a late one is fed from further up its branch or
+sized up (*Top port registers on the trunk*).
+
+The figures below are those of run 15 of that record, at the top's clock tree stage on the slice's
+views from its clock tree stage (run table slice 14). The trunk figure is read from the clock path
+of one register at the slow corner, and the fast corner's trunk figure was not read.
+
+=========================================  =====================  =====================
+Figure                                     Slow corner            Fast corner
+=========================================  =====================  =====================
+Trunk to the split                         203.7 ps               not read
+Slice pins, earliest to latest             323.8 to 325.0 ps      195.1 to 195.9 ps
+Branch below the split                     about 121 ps           not read
+Slice insertion, min / mean / max          333.2 / 357.9 / 429.1  205.5 / 226.6 / 275.3
+Top registers, min / mean / max            627.1 / 684.7 / 810.8  390.4 / 420.6 / 489.9
+Capture registers, min / mean / max        634.7 / 650.1 / 667.9  378.0 / 388.9 / 404.5
+Port registers, earliest to latest         663.1 to 711.7 ps      not read
+Register root delay                        none                   none
+Branch delay, 3 BUFx4 a branch             about 75 ps            about 40 ps
+Unshared clock, slice side                 about 479 ps           not read
+Unshared clock, top side                   about 481 ps           not read
+OCV term, 5% of the unshared clock         about 24 ps            not read
+=========================================  =====================  =====================
+
+The unshared clock is now about 480 ps at the slow corner. The slice's hold budgets above still
+take 545 ps and 27.3 ps of OCV, which asks about 3 ps more hold of the slice's boundary paths than
+this tree needs. The slice insertion's maximum of 429.1 ps belongs to the scan lock-up latches, which
+clock from 409 to 436 ps. The flops' own maximum was not read apart from them.
 
 11. Throughput
 ==============
