@@ -26,7 +26,17 @@ session ended, so the stage has no result. Slice run 13's detailed route
 ended with no violation (602,601 um, 627,596 vias, 71 min 52 s on 8
 threads, 22.7 GB); its timing was not read. Hold buf counts the instances named
 hold* in the stage's database from slice 11 on; the repair's closing line
-counts only its last pass, and top run 10's database was not kept. Synthesis counts are in *First synthesis
+counts only its last pass, and top run 10's database was not kept. Slice run 14 is slice 13's flow rebuilt from a clean build folder at
+commit 69d59f1 on this machine, and it gave the same figures through global
+route. Its routed row is read on extracted parasitics before the ECO
+stage, and its detailed route took 93 min 38 s at 23.0 GB beside other
+runs. Top runs 12 to 15 are in *Top port registers on the trunk*, on slice
+14's views from its clock tree stage. Their global route rows give the
+repair's own closing figures with global route parasitics. The repair
+works to a 20 ps hold margin, and whether its closing hold figure counts
+that margin was not checked. Top 15's routed row is read on extracted
+parasitics before its ECO stage (detailed route 74 min 29 s, 20.8 GB, no
+violation). Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -71,4 +81,14 @@ slice 13   slice    GRT       +0.1        n/a          +1.2        9,079      0 
 top 11     top      CTS       -55.5       -4,162.1     -5.9        7,745      not run    not run   n/a
 top 11     top      GRT       n/a         n/a          n/a         n/a        0          not run   n/a
 slice 13   slice    routed    n/a         n/a          n/a         9,079      0          0         n/a
+slice 14   slice    CTS       -2.3        -5.6         -14.8       7,297      not run    not run   n/a
+slice 14   slice    GRT       +0.1        n/a          +1.2        9,079      0          not run   n/a
+slice 14   slice    routed    -76.2       -2,138.0     -17.1       9,079      0          0         n/a
+top 12     top      CTS       -14.7       -44.0        -34.5       9,401      not run    not run   n/a
+top 13     top      CTS       stopped     n/a          n/a         n/a        not run    not run   n/a
+top 14     top      CTS       -0.8        -1.0         -34.5       8,869      not run    not run   n/a
+top 14     top      GRT       0.0         n/a          +20.0       9,564      0          not run   n/a
+top 15     top      CTS       -6.8        -34.0        -34.5       8,794      not run    not run   n/a
+top 15     top      GRT       -24.4       -30.6        +20.0       9,660      0          not run   n/a
+top 15     top      routed    -88.2       -14,873.8    -16.7       9,660      0          0         n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
