@@ -30,7 +30,9 @@ counts only its last pass, and top run 10's database was not kept. Slice run 14 
 commit 69d59f1 on this machine, and it gave the same figures through global
 route. Its routed row is read on extracted parasitics before the ECO
 stage, and its detailed route took 93 min 38 s at 23.0 GB beside other
-runs. Top runs 12 to 15 are in *Top port registers on the trunk*, on slice
+runs. Its sign-off row is the full sign-off of the database after the ECO
+stage (*Slice rebuilt on its new tree*), with the router's count in the
+DRC column, which the sign-off deck did not find. Top runs 12 to 15 are in *Top port registers on the trunk*, on slice
 14's views from its clock tree stage. Their global route rows give the
 repair's own closing figures with global route parasitics. The repair
 works to a 20 ps hold margin, and whether its closing hold figure counts
@@ -84,6 +86,7 @@ slice 13   slice    routed    n/a         n/a          n/a         9,079      0 
 slice 14   slice    CTS       -2.3        -5.6         -14.8       7,297      not run    not run   n/a
 slice 14   slice    GRT       +0.1        n/a          +1.2        9,079      0          not run   n/a
 slice 14   slice    routed    -76.2       -2,138.0     -17.1       9,079      0          0         n/a
+slice 14   slice    sign-off  -29.4       -307.8       -18.6       9,102      0          4,077     n/a
 top 12     top      CTS       -14.7       -44.0        -34.5       9,401      not run    not run   n/a
 top 13     top      CTS       stopped     n/a          n/a         n/a        not run    not run   n/a
 top 14     top      CTS       -0.8        -1.0         -34.5       8,869      not run    not run   n/a

@@ -54,7 +54,7 @@ between early and late latency.
 Run   Change                                           Setup     Hold      Hold         Port registers, slow
                                                        (ps)      (ps)      buffers
 ====  ===============================================  ========  ========  ===========  ===============================
-12    5 port gates (scan ports left out) copied,        -14.7     -34.5     9,401        704 to 770 ps about 716.7 ps,
+12    5 port gates (scan ports left out) copied,       -14.7     -34.5     9,401        704 to 770 ps about 716.7 ps,
       balanced before the root delay against the                                        2 outside 30 ps
       ungated registers
 13    as 12, port registers on a root of their own     stopped   stopped   not counted  register tree 348 ps later than
