@@ -38,7 +38,9 @@ repair's own closing figures with global route parasitics. The repair
 works to a 20 ps hold margin, and whether its closing hold figure counts
 that margin was not checked. Top 15's routed row is read on extracted
 parasitics before its ECO stage (detailed route 74 min 29 s, 20.8 GB, no
-violation). Synthesis counts are in *First synthesis
+violation), and its final row is a sign-off run of the routed database
+without the ECO stage, with slice 14's routed views put in place (section 5
+of that record). Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -94,4 +96,5 @@ top 14     top      GRT       0.0         n/a          +20.0       9,564      0 
 top 15     top      CTS       -6.8        -34.0        -34.5       8,794      not run    not run   n/a
 top 15     top      GRT       -24.4       -30.6        +20.0       9,660      0          not run   n/a
 top 15     top      routed    -88.2       -14,873.8    -16.7       9,660      0          0         n/a
+top 15     top      final     -88.2       -14,870      -17.4       9,660      0          not read  n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======

@@ -113,11 +113,48 @@ Run 14's global route had no overflow, and its repair ended in 31
 minutes with no setup or hold endpoint left in its own report (653 hold
 buffers in the last pass), where top 11's repair had not finished.
 
-5. What failed or was not checked
+5. Run 15 routed and signed off without its ECO stage
+=====================================================
+
+Run 15 was routed with no router violation. Its ECO stage was stopped for
+memory while the slice's ECO and a CI trial ran beside it, so the final
+report and GDS were made from the routed database itself, with the routed
+slice's views of run table slice 14 put in place of the clock tree stage
+views. A full ``signoff run`` of that database was read while its drc
+check still ran. The table below lists what it reported.
+
+==========================  =============================================================
+Check                       Result
+==========================  =============================================================
+slack                       setup -88.2 ps on 382 endpoints, hold -17.4 ps on 48
+                            (scan_in[14] to its retiming flop, fast corner)
+clocks                      port skew 56.7 ps at the slow corner (54 of 1,243 port
+                            registers over 44.4 ps), clock slew 208 ps at 100 pins of
+                            the pclk domain
+electrical                  969 slew pins at the slow corner, 25 ports without a buffer
+ir                          passes: VDD 7.73 mV (1.10%), VSS 11.1 mV (1.59%) against
+                            1.6%, read from the tool's logs
+crossings, structure, sdc   pass
+lvs                         1 short, apb_prdata[1] into u_slice1
+macros                      the slice LEF differs from the one the layout was made with
+equiv, rtl                  16 and 670 registers differ from the netlist and the RTL
+drc                         not read
+==========================  =============================================================
+
+The short and the LEF difference follow from the swap: the routed slice's
+abstract has obstructions on more layers than the one the top was routed
+against. The port skew on routed wires is 56.7 ps against the 31.6 ps read
+at the clock tree stage, and the gap was not traced. The equivalence and
+RTL differences were not traced in this session. Setup, hold and
+electrical are what the ECO stage exists to repair.
+
+6. What failed or was not checked
 =================================
 
-* The figures are at the clock tree stage on placement parasitics. The
-  routed figures of run 15 are in the run table.
+* The figures of section 3 are at the clock tree stage on placement
+  parasitics. Section 5 is a sign-off of a mixed database and no sign-off
+  of the design.
+* Run 15's ECO stage did not complete, and its drc check was not read.
 * The slice views are those of its clock tree stage. The top has not been
   built on the routed slice's views of this session.
 * The worst hold path of runs 14 and 15 (-34.5 ps at the stage) was not
