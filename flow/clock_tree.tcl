@@ -330,3 +330,54 @@ proc clock_tree_attach { { beside 0 } } {
   }
   global_connect
 }
+
+# Leaf buffers at the centre of their sinks
+# The tree builder lays an H-tree over each clock's sinks, so a clock with
+# few sinks spread over the die, such as pclk, gets leaves at the tree's
+# tips, up to 115 um from the registers that they drive. The leaf wire then
+# gave 208 ps of clock slew at the typical corner. A leaf further than
+# distance (um) from the centre of its sinks moves there, and the next
+# legalization finds its row.
+proc clock_tree_centre_leaves { distance } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $distance * $dbu }]
+  set moved 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf* [$inst getName]] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set points {}
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [string match clkbuf* [[$iterm getInst] getName]] } {
+        set leaf 0
+        break
+      }
+      lappend points [clock_gate_position $iterm]
+    }
+    if { !$leaf || $points == {} } {
+      continue
+    }
+    set centre [clock_gate_centre $points]
+    set box [$inst getBBox]
+    set offset [expr { abs(([$box xMin] + [$box xMax]) / 2.0 - [lindex $centre 0]) \
+      + abs(([$box yMin] + [$box yMax]) / 2.0 - [lindex $centre 1]) }]
+    if { $offset <= $limit } {
+      continue
+    }
+    set worst [expr { max($worst, $offset / $dbu) }]
+    clock_gate_place $inst $centre
+    incr moved
+  }
+  utl::info FLW 933 [format "%d clock leaf buffers moved to their sinks' centre, furthest %.1f um off" \
+    $moved $worst]
+}

@@ -254,14 +254,18 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The router can stop on DRT-1231 at a pin the ECO never touched, whose
-# old wires leave it no access point. After the first stop that pin's nets
-# lose their wires too. The second stop came at another pin 30 minutes
-# later on the slice, so after it every signal net loses its wires, the
-# global route's guides stay, and the whole block is routed again.
+# The router can stop on DRT-1231 at a pin of a net whose wires were
+# destroyed, on a cell that the ECO never touched, when none of the pin's
+# access points falls inside the routing window that holds the pin. After
+# each stop that cell's nets lose their wires too, and the route runs
+# again. On the slice the second stop came 30 minutes after the first, at
+# another cell. Destroying every signal wire instead, with the global
+# route's guides kept, left the whole slice at 4,077 violations after
+# three passes, so each stop takes only the nets of its own cell.
 # The error carries only the message number, so the router's output is
 # kept to find the pin.
 set attempt 1
+set attempts 5
 while { 1 } {
   utl::teeStringBegin
   set failed [catch { log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
@@ -270,7 +274,7 @@ while { 1 } {
   if { !$failed } {
     break
   }
-  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
+  if { $attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
     error $message
   }
   set inst_name [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
@@ -281,16 +285,11 @@ while { 1 } {
   if { $inst == "NULL" } {
     error $message
   }
-  if { $attempt == 1 } {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      lappend nets [$iterm getNet]
-    }
-    utl::warn FLW 974 "detailed route attempt $attempt stopped at $pin_name, its nets are routed again"
-  } else {
-    set nets [$block getNets]
-    utl::warn FLW 975 "detailed route attempt $attempt stopped at $pin_name, every signal net is routed again"
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    lappend nets [$iterm getNet]
   }
+  utl::warn FLW 974 "detailed route attempt $attempt stopped at $pin_name, its nets are routed again"
   foreach net $nets {
     if { $net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]

@@ -3,8 +3,13 @@
 # Memory clock pins, constraints and timing repair after the tree
 # ============================================================================
 
-# Memory clock pins
+# Leaf buffers at their sinks
 source $::env(OAB_ROOT)/flow/clock_tree.tcl
+source $::env(OAB_ROOT)/flow/clock_gates.tcl
+clock_tree_centre_leaves 20
+detailed_placement -max_displacement {250 200}
+
+# Memory clock pins
 clock_tree_attach
 
 # Trunk in place of the root wire buffers
@@ -17,7 +22,6 @@ source $::env(OAB_ROOT)/flow/oab_top/root_delay.tcl
 # Port register gates balanced against every register
 # Each gate copy early against the mean of all registers takes delay
 # buffers, and each late one is fed from further up its branch.
-source $::env(OAB_ROOT)/flow/clock_gates.tcl
 clock_gates_balance [clock_gates_inputs $::clock_gates_cloned] BUFx4_ASAP7_75t_L 30.0 4 \
   [clock_gates_register_pins] 1
 

@@ -75,8 +75,15 @@ foreach inst [$block getInsts] {
 }
 set stale [lsort -unique $stale]
 utl::info FLW 964 "[llength $stale] wire buffers removed between the scan ports and the retime flops"
+# remove_buffers takes its cells as separate arguments. Given one list, it
+# matched nothing and removed every buffer of the design, the port buffers
+# too, which left 25 ports at sign-off with no buffer before their logic.
 if { [llength $stale] } {
-  remove_buffers [get_cells $stale]
+  set cells [get_cells $stale]
+  if { [llength $cells] != [llength $stale] } {
+    utl::error FLW 934 "place.tcl: [llength $cells] of [llength $stale] wire buffers found"
+  }
+  remove_buffers {*}$cells
 }
 estimate_parasitics -placement
 
