@@ -31,7 +31,7 @@ utl::info FLW 963 [format "%d scan retime flops moved to the south channel mouth
 # Wire buffers between the scan ports and the retime flops
 # Buffers placed for the old flop positions stay where global placement
 # put them, up to 200 um off the path, so they go and the repair that
-# follows buffers the new wires.
+# follows buffers the new wires. The port buffers stay at their ports.
 proc buffer_master { inst } {
   return [string match {BUF*} [[$inst getMaster] getName]]
 }
@@ -47,15 +47,18 @@ foreach inst [$block getInsts] {
   if { ![string match {scan_retime_*} [$inst getName]] } {
     continue
   }
-  # Toward the scan_in port
+  # Toward the scan_in port, short of the port buffer
   set net [pin_net $inst D]
   while { $net != "NULL" } {
     set driver [$net getFirstOutput]
     if { $driver == "NULL" || ![buffer_master [$driver getInst]] } {
       break
     }
-    lappend stale [[$driver getInst] getName]
     set net [pin_net [$driver getInst] A]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      break
+    }
+    lappend stale [$driver getInst]
   }
   # Toward the scan_out port
   set net [pin_net $inst QN]
@@ -69,22 +72,30 @@ foreach inst [$block getInsts] {
     if { $load == "" || ![buffer_master $load] } {
       break
     }
-    lappend stale [$load getName]
     set net [pin_net $load Y]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      break
+    }
+    lappend stale $load
   }
 }
+# Each buffer's loads move to its input net, and the buffer and its
+# output net go. The resizer's remove_buffers was not used, since on this
+# list it reported 9,112 buffers removed.
 set stale [lsort -unique $stale]
-utl::info FLW 964 "[llength $stale] wire buffers removed between the scan ports and the retime flops"
-# remove_buffers takes its cells as separate arguments. Given one list, it
-# matched nothing and removed every buffer of the design, the port buffers
-# too, which left 25 ports at sign-off with no buffer before their logic.
-if { [llength $stale] } {
-  set cells [get_cells $stale]
-  if { [llength $cells] != [llength $stale] } {
-    utl::error FLW 934 "place.tcl: [llength $cells] of [llength $stale] wire buffers found"
+foreach buffer $stale {
+  set input [pin_net $buffer A]
+  set output [pin_net $buffer Y]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
-  remove_buffers {*}$cells
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
+utl::info FLW 964 "[llength $stale] wire buffers removed between the scan ports and the retime flops"
 estimate_parasitics -placement
 
 source $::env(OAB_ROOT)/flow/gates.tcl
