@@ -96,6 +96,36 @@ foreach buffer $stale {
   odb::dbNet_destroy $output
 }
 utl::info FLW 964 "[llength $stale] wire buffers removed between the scan ports and the retime flops"
+
+# Buffers on constant test inputs
+# buffer_ports passes over inputs under case analysis, which left
+# scan_mode driving its logic straight from the port. Each such input
+# takes a buffer at its pin. The clock inputs have their own trees.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$bterm getName] in {clk pclk} } {
+    continue
+  }
+  set loads {}
+  set has_buffer 0
+  foreach iterm [$net getITerms] {
+    if { [buffer_master [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock] } {
+      set has_buffer 1
+    }
+    lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+      -filter "name == [[$iterm getMTerm] getName]"]
+  }
+  if { $has_buffer || $loads == {} } {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]] \
+    -buffer_name [$bterm getName]_buffer
+  incr buffered
+}
+utl::info FLW 934 "$buffered input ports without a buffer took one"
 estimate_parasitics -placement
 
 source $::env(OAB_ROOT)/flow/gates.tcl
