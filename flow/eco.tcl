@@ -120,6 +120,66 @@ proc eco_repeaters { slack spacing cell } {
   utl::info FLW 963 "$count repeaters on [llength [lsort -unique $wires]] wires of failing paths and slew violators"
 }
 
+# Delay buffers on the data pins of hold misses that the repair left
+# The hold repair moves only where setup keeps its margin and the
+# buffer's delay, so endpoints a few ps short of hold with 40 to 55 ps of
+# setup, such as the slice's port registers behind their input ports,
+# got no buffer. Each such pin takes the smallest buffer whose hold gain
+# covers its miss and whose setup cost leaves floor (ps) of setup slack,
+# or else the largest one that setup allows. The gains and costs are
+# fixed, because the timer estimates the split net from its Steiner tree
+# and drops the routed wire's delay: at one port register the estimate
+# lost 33 ps of a detoured wire and read the miss 39 ps worse after a
+# buffer was added. Each entry of cells is a cell, its hold gain at the
+# fast corner and its setup cost at the slow corner in ps, the worst of
+# those measured by inserting it at the D pins of the routed slice's port
+# registers (run table slice 14).
+proc eco_hold_buffers { floor cells } {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    lappend misses [list [get_full_name $pin] [expr { [$path_end slack] * 1000.0 }]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mended 0
+  set partial 0
+  set skipped 0
+  foreach miss [lsort -unique -index 0 $misses] {
+    lassign $miss name hold
+    set pin [get_pins $name]
+    set setup [expr { [get_property $pin slack_max] * 1000.0 }]
+    set chosen ""
+    foreach entry $cells {
+      lassign $entry cell gain cost
+      if { $setup - $cost < $floor } {
+        break
+      }
+      set chosen $cell
+      if { $gain >= -$hold } {
+        break
+      }
+    }
+    if { $chosen == "" } {
+      incr skipped
+      continue
+    }
+    if { $gain >= -$hold && $chosen == $cell } {
+      incr mended
+    } else {
+      incr partial
+    }
+    set box [[eco_pin_term $pin] getBBox]
+    insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name eco_hold \
+      -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
+  }
+  utl::info FLW 965 "hold misses left by the repair: $mended take a buffer that covers them,\
+    $partial a smaller one that setup allows, $skipped none"
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # Parasitics of the routed wires
@@ -197,6 +257,8 @@ log_cmd repair_design -verbose
 log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_buffer_removal -verbose
+eco_hold_buffers 2 {{BUFx2_ASAP7_75t_SL 10.5 17.6} {BUFx2_ASAP7_75t_L 12.2 23.2} \
+  {BUFx2_ASAP7_75t_R 14.1 33.0}}
 
 # Legalization of new and resized cells only
 # Every other cell is locked while the placer runs, so that it keeps the
