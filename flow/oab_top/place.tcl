@@ -96,6 +96,7 @@ foreach buffer $stale {
   odb::dbNet_destroy $output
 }
 utl::info FLW 964 "[llength $stale] wire buffers removed between the scan ports and the retime flops"
+estimate_parasitics -placement
 
 # Buffers on constant test inputs
 # buffer_ports passes over inputs under case analysis, which left
