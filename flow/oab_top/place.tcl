@@ -80,20 +80,23 @@ foreach inst [$block getInsts] {
   }
 }
 # Each buffer's loads move to its input net, and the buffer and its
-# output net go. The resizer's remove_buffers was not used, since on this
-# list it reported 9,112 buffers removed.
+# output net go. The timer's own edit commands keep the parasitics in
+# step, where database edits stopped the estimate with EST-0104. The
+# resizer's remove_buffers was not used, since on this list it reported
+# 9,112 buffers removed.
 set stale [lsort -unique $stale]
 foreach buffer $stale {
-  set input [pin_net $buffer A]
-  set output [pin_net $buffer Y]
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] != $buffer } {
-      $iterm disconnect
-      $iterm connect $input
+  set name [$buffer getName]
+  set input [get_nets -of_objects [get_pins $name/A]]
+  set output [get_nets -of_objects [get_pins $name/Y]]
+  foreach pin [get_pins -of_objects $output] {
+    if { [get_full_name $pin] != "$name/Y" } {
+      disconnect_pin $output $pin
+      connect_pin $input $pin
     }
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  delete_instance [get_cells $name]
+  delete_net $output
 }
 utl::info FLW 964 "[llength $stale] wire buffers removed between the scan ports and the retime flops"
 estimate_parasitics -placement
