@@ -110,7 +110,7 @@ reason = "the board regulator's power-good is asynchronous to clk"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.u_apb.request", "u_regs.u_file.acknowledge", "u_regs.u_file.primed[0]"]
-reason = "APB request into the clk side's two-flop synchronizer, acknowledge and the clk side's ready flag into the pclk side's; synthesis merges the ready flag with primed[0], which rises with it one cycle after reset"
+reason = "APB request into the clk side's two-flop synchronizer, acknowledge and the clk side's ready flag into the pclk side's; the ready flag is primed[0], which rises one cycle after reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -144,12 +144,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after placement, and lock-up latches join chain segments on different clock branches before the clock tree"
 
-# Lock-up latches of the scan chains
+# Unread byte address bits
 [[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address bits below the word: the registers are 32-bit words at word offsets, and the interface specification's register map ignores bits 1 and 0 of apb_paddr"
 
+# Lock-up latches of the scan chains
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]

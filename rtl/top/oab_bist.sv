@@ -36,6 +36,7 @@ module oab_bist (
 
   // One register stage to the macros and one capture stage in oab_egress
   // put the compare three cycles after the sequencer issues a read
+  logic       march_start;
   logic       march_busy;
   logic       march_done;
   logic [7:0] march_address;
@@ -52,7 +53,7 @@ module oab_bist (
   ) u_march (
     .clk           (clk),
     .rst_n         (rst_n),
-    .start         (start),
+    .start         (march_start),
     .busy          (march_busy),
     .done          (march_done),
     .address       (march_address),
@@ -78,6 +79,11 @@ module oab_bist (
 
   // A start held high through reset is not an edge, as in the sequencer
   assign start_rise = start & ~start_previous & ~busy;
+
+  // The sequencer takes only the edge, which starts it in the same cycles.
+  // Its start register then differs from start_previous, so synthesis keeps
+  // both.
+  assign march_start = start & ~start_previous;
 
   assign top_finished    = top_started & ~march_busy;
   assign slices_finished = ~slices_run | ~slices_on | (&slice_bist_done);
@@ -149,13 +155,23 @@ module oab_bist (
   // Compare and results
   // --------------------------------------------------------------------------
 
-  logic [8:0] top_fail;
-  logic [8:0] mismatch;
-  logic [8:0] counted;
-  logic [3:0] slice_result;
+  logic [8:0]      top_fail;
+  logic [8:0]      mismatch;
+  logic [8:0]      counted;
+  logic [3:0]      slice_result;
+  logic [1:0]      compare_value;
+  logic [1:0][1:0] compare_range;
 
-  assign mismatch = check_value ? ~bist_ones : ~bist_zeros;
-  assign counted  = (check_address[7:6] == 2'b00) ? 9'h1FF : 9'h00F;
+  // The compare stages follow the macro drive registers, which equal the
+  // sequencer's first check stage. Its own check stages are left unused, so
+  // synthesis has no duplicate registers to merge.
+  always_ff @(posedge clk) begin
+    compare_value <= {compare_value[0], bist_value};
+    compare_range <= {compare_range[0], bist_address[7:6]};
+  end
+
+  assign mismatch = compare_value[1] ? ~bist_ones : ~bist_zeros;
+  assign counted  = (compare_range[1] == 2'b00) ? 9'h1FF : 9'h00F;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,11 +190,11 @@ module oab_bist (
     end
   end
 
-  // The sequencer's done waits for start, which software may drop early, so
-  // the run ends when the sequencer is idle instead
+  // The sequencer sees only the start edge, so its done is not used and the
+  // run ends when the sequencer is idle
   logic unused_march;
 
-  assign unused_march = ^{march_done, check_address[5:0]};
+  assign unused_march = ^{march_done, check_value, check_address};
 
   assign result = {slice_result, top_fail};
   assign fail   = |result;

@@ -126,10 +126,12 @@ module oab_egress_commit (
   );
 
   always_ff @(posedge header_clock) begin
-    header_write_address <= header_tag[5:0];
-    header_write_data    <= {entry_destination[written[1:0]], entry_count[written[1:0]], sequence_value,
-                             header_tag, entry_bypass[written[1:0]], 1'b0};
+    header_write_data <= {entry_destination[written[1:0]], entry_count[written[1:0]], sequence_value,
+                          header_tag, entry_bypass[written[1:0]], 1'b0};
   end
+
+  // Row address from the tag field
+  assign header_write_address = header_write_data[7:2];
 
   // --------------------------------------------------------------------------
   // Commit report

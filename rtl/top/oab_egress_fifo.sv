@@ -275,17 +275,8 @@ module oab_egress_fifo (
   logic       header_read_enable;
   logic [5:0] header_read_address;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_read_enable <= 1'b0;
-    end else begin
-      header_read_enable <= issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    header_read_address <= read_batch[5:0];
-  end
+  assign header_read_enable  = first_valid;
+  assign header_read_address = first_batch[5:0];
 
   oab_regfile_64x64 u_header (
     .clk                (clk),

@@ -458,8 +458,10 @@ module oab_ingress (
   // --------------------------------------------------------------------------
 
   logic [3:0]         credit_returned;
-  logic [3:0]         credit_count [4];
   logic [3:0]         credit_next [4];
+
+  // Packed, so that synthesis keeps named flops instead of a memory
+  logic [3:0][3:0]    credit_count;
 
   for (genvar k = 0; k < 4; k++) begin : g_credit
     assign credit_used[k] = (go[0] && target[0][k]) || (go[1] && target[1][k]);

@@ -32,7 +32,6 @@ module oab_ingress_skid (
 );
 
   logic [143:0] entry_data [2];
-  logic [1:0]   entry_order [2];
   logic [1:0]   order_after [2];
   logic         read_pointer;
   logic         write_pointer;
@@ -42,6 +41,9 @@ module oab_ingress_skid (
   logic [1:0]   write_enable;
   logic [1:0]   gated_clock;
   logic         accepted;
+
+  // Packed, so that synthesis keeps named flops instead of a memory
+  logic [1:0][1:0] entry_order;
 
   // Acceptance at the port, which the ready register allows only below two
   assign accepted      = in_valid && ready_register;

@@ -46,6 +46,8 @@ module oab_power (
   localparam logic [4:0] SETTLE_CYCLES = 5'd8;
   localparam logic [4:0] RESET_CYCLES  = 5'd16;
 
+  // Synthesis keeps this encoding, so the state flops keep their names
+  (* fsm_encoding = "none" *)
   state_type  state;
   state_type  next_state;
   logic [4:0] timer;
@@ -178,7 +180,6 @@ module oab_power (
       slice_reset_register <= 1'b1;
       request_register     <= 1'b0;
       flush                <= 1'b0;
-      mode_slices          <= 1'b0;
       mode_bypass          <= 1'b0;
       discard_partial      <= 1'b0;
       mark_failed          <= 1'b0;
@@ -193,7 +194,6 @@ module oab_power (
       request_register     <= (next_state == ENABLE_WAIT_HIGH) || (next_state == ENABLE_RESET)
                            || (next_state == ON) || (next_state == DISABLE_FLUSH);
       flush                <= (next_state == DISABLE_FLUSH);
-      mode_slices          <= (next_state == ON);
       mode_bypass          <= (next_state == OFF) && !aggregate;
       discard_partial      <= (next_state == DROP_DRAIN) && (state != DROP_DRAIN);
       mark_failed          <= (next_state == DROP_MARK);
@@ -230,5 +230,7 @@ module oab_power (
       busy        <= (next_state != OFF) && (next_state != ON);
     end
   end
+
+  assign mode_slices = aggregating;
 
 endmodule

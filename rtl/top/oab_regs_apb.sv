@@ -32,6 +32,8 @@ module oab_regs_apb (
     WAIT
   } state_type;
 
+  // Synthesis keeps this encoding, so the state flops keep their names
+  (* fsm_encoding = "none" *)
   state_type   state;
   logic        psel_held;
   logic        penable_held;

@@ -76,17 +76,17 @@ module oab_regs_file (
   // takes effect across a reset of the clk domain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      primed    <= 2'b00;
-      armed     <= 1'b0;
-      clk_ready <= 1'b0;
+      primed <= 2'b00;
+      armed  <= 1'b0;
     end else begin
-      primed    <= {primed[0], 1'b1};
-      clk_ready <= 1'b1;
+      primed <= {primed[0], 1'b1};
       if (primed[1] && !request_sync) begin
         armed <= 1'b1;
       end
     end
   end
+
+  assign clk_ready = primed[0];
 
   // --------------------------------------------------------------------------
   // Request capture
