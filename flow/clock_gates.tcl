@@ -362,6 +362,43 @@ proc clock_gate_hop { iterm branch offset step master index } {
   return 1
 }
 
+# Gate clock pins far from their driver
+# The tree builder hangs each gate's clock pin on the tree like a
+# register. A port gate copy at the south east corner hung on a leaf
+# 222 um away, and its clock pin saw 214 ps of slew at the slow corner,
+# which raised the gate's enable setup time to 106 ps. A gate clock pin
+# further than distance (um) from its net's driver takes a buffer beside
+# it, ahead of the balance that follows.
+proc clock_gates_far_inputs { distance master_name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set padded 0
+  set worst 0.0
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set iterm [$gate findITerm CLK]
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }]
+    if { $offset <= $distance } {
+      continue
+    }
+    set worst [expr { max($worst, $offset) }]
+    clock_gate_pad $iterm $master 0
+    incr padded
+  }
+  utl::info FLW 936 [format "%d gate clock pins up to %.1f um from their driver took a buffer" \
+    $padded $worst]
+}
+
+
 # The tree builder balances the gates' subtrees only on average, which
 # left copies of one gate from 52 ps early to 33 ps late against the
 # ungated registers. Each clock input listed ({iterm pins}: a gate's CLK

@@ -32,6 +32,78 @@ source $::env(OAB_ROOT)/scripts/scan_stitch.tcl
 scan_lockup {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} DLLx1_ASAP7_75t_L
 scan_lockup_slices DLLx1_ASAP7_75t_L
 
+# Wire buffers of the top's chain ports
+# The chains are stitched again here, so the buffers that placement put on
+# the wires between the port buffers and the old first and last flops now
+# lead elsewhere. The chain from scan_in[18] ran through one at the south
+# east corner, 270 um off the path, and missed setup by 537 ps at global
+# route. They go, and the repair below buffers the new wires.
+proc top_chain_wire_buffers { ports } {
+  set stale {}
+  foreach name $ports {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if { [string match scan_in* $name] } {
+      # Port buffer, then the wire buffers down to the first element
+      set iterms [$net getITerms]
+      if { [llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+        continue
+      }
+      set net [[[[lindex $iterms 0] getInst] getFirstOutput] getNet]
+      while { 1 } {
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend loads $iterm
+          }
+        }
+        if { [llength $loads] != 1 } {
+          break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if { ![string match BUF* [[$inst getMaster] getName]] } {
+          break
+        }
+        lappend stale [$inst getName]
+        set net [[$inst getFirstOutput] getNet]
+      }
+    } else {
+      # Port buffer, then the wire buffers up to the last element
+      set port_buffer [[$net getFirstOutput] getInst]
+      if { ![string match BUF* [[$port_buffer getMaster] getName]] } {
+        continue
+      }
+      set net [[$port_buffer findITerm A] getNet]
+      while { 1 } {
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" || [llength [$net getITerms]] != 2 } {
+          break
+        }
+        set inst [$driver getInst]
+        if { ![string match BUF* [[$inst getMaster] getName]] } {
+          break
+        }
+        lappend stale [$inst getName]
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  foreach name $stale {
+    set input [get_nets -of_objects [get_pins $name/A]]
+    set output [get_nets -of_objects [get_pins $name/Y]]
+    foreach pin [get_pins -of_objects $output] {
+      if { [get_full_name $pin] != "$name/Y" } {
+        disconnect_pin $output $pin
+        connect_pin $input $pin
+      }
+    }
+    delete_instance [get_cells $name]
+    delete_net $output
+  }
+  utl::info FLW 937 "[llength $stale] wire buffers removed on the top's chain ports"
+}
+top_chain_wire_buffers {scan_in[16] scan_in[17] scan_in[18] scan_in[19] \
+  scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+
 # Scan enable tree
 # Every mode but shift holds scan_en constant, so the placement's repair
 # leaves its net with one driver for every scan flop. The case analysis is

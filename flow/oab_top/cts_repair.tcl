@@ -25,6 +25,11 @@ source $::env(OAB_ROOT)/flow/oab_top/root_delay.tcl
 clock_gates_balance [clock_gates_inputs $::clock_gates_cloned] BUFx4_ASAP7_75t_L 30.0 4 \
   [clock_gates_register_pins] 1
 
+# Buffers at far gate clock pins
+# They follow the balance, which would otherwise feed a padded gate from
+# the net above its buffer again.
+clock_gates_far_inputs 60 BUFx4_ASAP7_75t_L
+
 # Lock-up latches at the slice scan inputs
 source $::env(OAB_ROOT)/scripts/scan_stitch.tcl
 scan_lockup_slice_clocks
