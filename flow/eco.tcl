@@ -53,6 +53,11 @@ proc eco_repeat_wire { driver load spacing cell } {
   if { [$load_term getNet] != [$driver_term getNet] } {
     return 0
   }
+
+  # The slice output nets stay unbuffered up to their clamps
+  if { [[$driver_term getNet] isDoNotTouch] } {
+    return 0
+  }
   set driver_box [$driver_term getBBox]
   set load_box [$load_term getBBox]
   set x0 [$driver_box xCenter]
@@ -151,6 +156,10 @@ proc eco_hold_buffers { floor cells } {
   foreach miss [lsort -unique -index 0 $misses] {
     lassign $miss name hold
     set pin [get_pins $name]
+    if { [[[eco_pin_term $pin] getNet] isDoNotTouch] } {
+      incr skipped
+      continue
+    }
     set setup [expr { [get_property $pin slack_max] * 1000.0 }]
     set chosen ""
     foreach entry $cells {
