@@ -40,7 +40,14 @@ that margin was not checked. Top 15's routed row is read on extracted
 parasitics before its ECO stage (detailed route 74 min 29 s, 20.8 GB, no
 violation), and its final row is a sign-off run of the routed database
 without the ECO stage, with slice 14's routed views put in place (section 5
-of that record). Synthesis counts are in *First synthesis
+of that record). Top runs 16 and 17 are in *Top rebuilt on the routed slice's views*,
+on slice 14's routed views after its ECO stage. Top 16 is the flow of
+commit 04eec8d, and top 17 is top 16's placement with the clock tree stage
+of commit d339d20. Their placement row gives the repair's closing setup
+figure. Top 16's ECO row is the ECO stage's own report on extracted
+parasitics with the router's count in the DRC column, and its sign-off row
+is the sign-off run of the routed database without the ECO stage, with the
+routed row's TNS and counts. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -97,4 +104,12 @@ top 15     top      CTS       -6.8        -34.0        -34.5       8,794      no
 top 15     top      GRT       -24.4       -30.6        +20.0       9,660      0          not run   n/a
 top 15     top      routed    -88.2       -14,873.8    -16.7       9,660      0          0         n/a
 top 15     top      final     -88.2       -14,870      -17.4       9,660      0          not read  n/a
+top 16     top      placed    +8.1        n/a          n/a         n/a        not run    not run   41,374
+top 16     top      CTS       -34.0       -62.6        +1.4        8,256      not run    not run   53,901
+top 16     top      GRT       -357.3      -457.4       +17.2       8,814      0          not run   55,209
+top 16     top      routed    -31.4       -529.3       -28.4       8,814      0          0         55,209
+top 16     top      ECO       -36.4       -94.6        -29.5       n/a        0          708       n/a
+top 16     top      sign-off  -31.4       -529.3       -28.4       8,814      0          225       55,209
+top 17     top      CTS       0.0         0.0          +1.4        8,297      not run    not run   53,939
+top 17     top      GRT       -267.2      -349.5       +19.1       9,568      0          not run   56,405
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
