@@ -11,6 +11,13 @@
 # the given radius or a cut would leave fewer sinks than the given minimum.
 # Each region gets its own copy of the gate on the same clock, enable and
 # test enable, placed at the region's centre.
+#
+# A gate's registers often lie in two groups far apart, which a median
+# cut can leave together in one region. With a wide minimum given, a
+# region is cut at the widest gap between its sinks along its longer side
+# when that gap is at least a quarter of the side. A region that reaches
+# further than 1.5 times the radius may then be cut down to halves of the
+# wide minimum.
 
 # Sinks of a gated clock net
 # Buffers between the gate and its registers are taken out, since the
@@ -86,8 +93,9 @@ proc clock_gate_radius { points centre } {
   return $radius
 }
 
-# Halves of a region, cut at the median of its longer side
-proc clock_gate_bisect { region } {
+# Halves of a region, cut at the median of its longer side, or with a
+# minimum given at its widest gap that leaves that many sinks each side
+proc clock_gate_bisect { region { minimum 0 } } {
   set xs {}
   set ys {}
   foreach point $region {
@@ -99,11 +107,27 @@ proc clock_gate_bisect { region } {
   set axis [expr { $width >= $height ? 0 : 1 }]
   set sorted [lsort -real -index $axis $region]
   set half [expr { [llength $sorted] / 2 }]
+
+  # Widest gap
+  if { $minimum > 0 } {
+    set widest 0.0
+    set cut $half
+    for { set index $minimum } { $index <= [llength $sorted] - $minimum } { incr index } {
+      set gap [expr { [lindex $sorted $index $axis] - [lindex $sorted [expr { $index - 1 }] $axis] }]
+      if { $gap > $widest } {
+        set widest $gap
+        set cut $index
+      }
+    }
+    if { $widest >= max($width, $height) / 4.0 } {
+      set half $cut
+    }
+  }
   return [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
 }
 
 # Regions of one gate's sinks
-proc clock_gate_regions { points limit minimum } {
+proc clock_gate_regions { points limit minimum { wide 0 } } {
   set regions [list $points]
   set done {}
   while { $regions != {} } {
@@ -119,12 +143,21 @@ proc clock_gate_regions { points limit minimum } {
       incr index
     }
     set region [lindex $regions $widest]
-    if { $reach <= $limit || [llength $region] < 2 * $minimum } {
+    set least $minimum
+    if { $wide > 0 && $reach > 1.5 * $limit } {
+      set least $wide
+    }
+    if { $reach <= $limit || [llength $region] < 2 * $least } {
       lappend done $region
       set regions [lreplace $regions $widest $widest]
       continue
     }
-    set regions [concat [lreplace $regions $widest $widest] [clock_gate_bisect $region]]
+    if { $wide > 0 } {
+      set halves [clock_gate_bisect $region $least]
+    } else {
+      set halves [clock_gate_bisect $region]
+    }
+    set regions [concat [lreplace $regions $widest $widest] $halves]
   }
   return $done
 }
@@ -142,9 +175,9 @@ proc clock_gate_place { gate centre } {
 # Gates, regions and copies
 # ----------------------------------------------------------------------------
 
-# Radius in um, minimum in sinks. Only the gates named in selected are
-# cloned when that list is given.
-proc clock_gates_clone { radius minimum { selected {} } } {
+# Radius in um, minimum and wide minimum in sinks. Only the gates named in
+# selected are cloned when that list is given.
+proc clock_gates_clone { radius minimum { selected {} } { wide 0 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr { $radius * $dbu }]
@@ -184,7 +217,7 @@ proc clock_gates_clone { radius minimum { selected {} } } {
       [$gate getName] [llength $sinks] $before $offset]
 
     # First region keeps the gate and its net, the others get copies
-    set regions [clock_gate_regions $points $limit $minimum]
+    set regions [clock_gate_regions $points $limit $minimum $wide]
     set net [[$gate findITerm GCLK] getNet]
     set after 0.0
     set names {}
@@ -233,6 +266,150 @@ proc clock_gates_clone { radius minimum { selected {} } } {
   utl::info FLW 926 [format "%d clock gates, %d copies added, %d buffers taken off gated nets,\
     worst spread %.1f um before and %.1f um after" [llength $gates] $clones $removed_total \
     $worst_before $worst_after]
+}
+
+# ----------------------------------------------------------------------------
+# Far registers after the tree
+# ----------------------------------------------------------------------------
+
+# Drivers of the nets below a gate that clock registers, each with its net
+proc clock_gate_leaves { gate } {
+  set leaves {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { $nets != {} } {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        if { $output != "NULL" && [$output getNet] != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      } elseif { [[$inst getMaster] isSequential] } {
+        set registers 1
+      }
+    }
+    if { $registers } {
+      lappend leaves [list [[$current getFirstOutput] getInst] $current]
+    }
+  }
+  return $leaves
+}
+
+# The tree builder clusters a gate's registers into leaves by its own
+# measure, and hung a register of u_sweep 51.6 um from its leaf buffer,
+# across a macro, which gave 159.7 ps of clock slew at the typical corner
+# on the routed slice. A
+# register clock pin further than distance (um) from the driver of its net
+# moves to the nearest leaf buffer of the same gate within that distance.
+# Failing that, it takes a buffer of the leaf's kind placed at the pin and
+# fed from the leaf's own input, so its depth stays that of the leaf, and
+# the far pins near it share that buffer.
+proc clock_gates_near_leaves { distance } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $distance * $dbu }]
+  set moved 0
+  set added 0
+  set worst 0.0
+  set index 0
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set leaves {}
+    set far {}
+    foreach leaf [clock_gate_leaves $gate] {
+      lassign $leaf driver net
+      lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
+      lappend leaves [list $driver $net $driver_x $driver_y]
+      foreach iterm [$net getITerms] {
+        set sink [[$iterm getInst] getMaster]
+        if { ![$iterm isInputSignal] || ![$sink isSequential] || [$sink isBlock] \
+          || [string match ICG* [$sink getName]] } {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set offset [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+        if { $offset > $limit } {
+          lappend far [list $iterm $driver]
+          set worst [expr { max($worst, $offset / double($dbu)) }]
+        }
+      }
+    }
+
+    foreach entry $far {
+      lassign $entry iterm driver
+      lassign [$iterm getAvgXY] found x y
+
+      # Nearest leaf of the gate
+      set nearest ""
+      set best 0
+      foreach leaf $leaves {
+        lassign $leaf other net other_x other_y
+        set offset [expr { abs($x - $other_x) + abs($y - $other_y) }]
+        if { $nearest == "" || $offset < $best } {
+          set nearest $net
+          set best $offset
+        }
+      }
+      incr moved
+      if { $best <= $limit } {
+        $iterm disconnect
+        $iterm connect $nearest
+        continue
+      }
+
+      # Leaf of its own
+      # A gate that drives its registers directly feeds the new buffer
+      # itself, a level below them.
+      set master [$driver getMaster]
+      if { [string match ICG* [$master getName]] } {
+        set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+        set source [$iterm getNet]
+      } else {
+        set source [[$driver findITerm A] getNet]
+      }
+      while { [$block findInst clkbuf_near_$index] != "NULL" || [$block findNet clknet_near_$index] != "NULL" } {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_near_$index]
+      set net [odb::dbNet_create $block clknet_near_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $buffer setLocation [expr { $x - [$master getWidth] / 2 }] $y
+      $buffer setPlacementStatus PLACED
+      lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+      lappend leaves [list $buffer $net $buffer_x $buffer_y]
+      incr added
+    }
+
+    # Leaves left without loads
+    foreach leaf $leaves {
+      lassign $leaf driver net
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads == 0 && ![string match ICG* [[$driver getMaster] getName]] } {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  global_connect
+  utl::info FLW 935 [format "%d register clock pins up to %.1f um from their leaf moved, %d new leaf buffers" \
+    $moved $worst $added]
 }
 
 # ----------------------------------------------------------------------------

@@ -136,6 +136,107 @@ proc clock_tree_outside { inst x y distance } {
   }
 }
 
+# Place of a buffer beside a macro, centred on the strap of a rail on a
+# layer nearest to a pin location: {x y orient strap} in a row on the
+# pin's side of the macro, or in any row near the pin when that side has
+# none, or "" when no strap lies within 20 um. Rows stop at the macro's
+# halo, so the place lies outside it.
+proc clock_tree_strap_place { inst master x y rail layer } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set window [expr { 20 * $dbu }]
+  set width [$master getWidth]
+
+  # Side of the pin
+  set box [$inst getBBox]
+  set gaps [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
+    [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+  set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+
+  # Straps near the pin
+  set straps {}
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [[$wire getTechLayer] getName] != $layer } {
+        continue
+      }
+      set centre [expr { ([$wire xMin] + [$wire xMax]) / 2 }]
+      if { abs($centre - $x) <= $window } {
+        lappend straps [list $centre [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+
+  # Fixed cells near the pin, such as taps
+  set fixed {}
+  foreach other [$block getInsts] {
+    if { ![$other isFixed] || [[$other getMaster] isBlock] } {
+      continue
+    }
+    set other_box [$other getBBox]
+    if { abs([$other_box xMin] - $x) <= 2 * $window && abs([$other_box yMin] - $y) <= 2 * $window } {
+      lappend fixed [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+    }
+  }
+
+  # Rows near the pin
+  set best ""
+  set best_cost 0
+  set beside ""
+  set beside_cost 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { abs([$row_box yMin] - $y) > $window } {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    foreach strap $straps {
+      lassign $strap centre low high
+      if { $low > [$row_box yMin] || $high < [$row_box yMax] } {
+        continue
+      }
+      set left [expr { $origin_x + round(($centre - $width / 2.0 - $origin_x) / $site) * $site }]
+      set right [expr { $left + $width }]
+      if { $left < [$row_box xMin] || $right > [$row_box xMax] } {
+        continue
+      }
+      set free 1
+      foreach other $fixed {
+        lassign $other other_left other_bottom other_right other_top
+        if { $left < $other_right && $right > $other_left && \
+          [$row_box yMin] < $other_top && [$row_box yMax] > $other_bottom } {
+          set free 0
+          break
+        }
+      }
+      if { !$free } {
+        continue
+      }
+      set cost [expr { abs($centre - $x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $y) }]
+      set place [list $left [$row_box yMin] [$row getOrient] $centre]
+      switch $side {
+        0 { set outside [expr { $right <= [$box xMin] }] }
+        1 { set outside [expr { $left >= [$box xMax] }] }
+        2 { set outside [expr { [$row_box yMax] <= [$box yMin] }] }
+        default { set outside [expr { [$row_box yMin] >= [$box yMax] }] }
+      }
+      if { $outside && ($beside == "" || $cost < $beside_cost) } {
+        set beside $place
+        set beside_cost $cost
+      }
+      if { $best == "" || $cost < $best_cost } {
+        set best $place
+        set best_cost $cost
+      }
+    }
+  }
+  if { $beside != "" } {
+    return $beside
+  }
+  return $best
+}
+
 # Ungated register clock pin nearest to a point, and its distance
 proc clock_tree_nearest_register { x y } {
   set nearest ""
@@ -204,7 +305,14 @@ proc clock_tree_branch_buffer { leaf location } {
 # second buffer halfway, which splits a wire of up to 110 um. The first
 # buffer of each memory is listed with the memory pins in
 # clock_tree_macro_inputs, for clock_gates_balance.
-proc clock_tree_attach { { beside 0 } } {
+#
+# With a rail and layer given as well, each memory's own buffer sits with
+# its centre on the nearest strap of that rail on that layer, outside the
+# macro's halo. Two um off the macro edge, the buffer of register file
+# bank 2 sat on a 3.4 um stub of M1 rails beyond the last strap and set
+# the slice's worst IR drop (0.80% of VDD_AGG, 0.98% of VSS). The buffer
+# is placed firm, so legalization moves its neighbours instead.
+proc clock_tree_attach { { beside 0 } { rail "" } { layer "" } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { 20 * $dbu }]
@@ -272,6 +380,23 @@ proc clock_tree_attach { { beside 0 } } {
           [$inst getName] [llength $pins] [$source getName] [$gate getName] \
           [expr { $gate_distance / double($dbu) }]]
       }
+
+      # Buffer on a strap
+      set buffer [[$net getFirstOutput] getInst]
+      set place ""
+      if { $rail != "" } {
+        set place [clock_tree_strap_place $inst [$buffer getMaster] $pin_x $pin_y $rail $layer]
+      }
+      if { $place != "" } {
+        lassign $place place_x place_y orient strap
+        $buffer setOrient $orient
+        $buffer setLocation $place_x $place_y
+        $buffer setPlacementStatus FIRM
+        utl::info FLW 959 [format "%s at (%.2f, %.2f), centred on the %s strap at x %.3f" \
+          [$buffer getName] [expr { $place_x / double($dbu) }] [expr { $place_y / double($dbu) }] \
+          $rail [expr { $strap / double($dbu) }]]
+      }
+
       set sta_pins {}
       foreach iterm $pins {
         $iterm connect $net

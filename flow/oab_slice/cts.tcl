@@ -12,9 +12,12 @@ set_wire_rc -clock -layer M5
 # Each copy of a gate serves at most 30 um of Manhattan radius and at
 # least 16 registers. The tree builder puts every gate on a tree of its
 # own ahead of the registers' tree, and with copies of 8 registers its 238
-# gates took that tree to a mean register insertion of 390 ps.
+# gates took that tree to a mean register insertion of 390 ps. Regions
+# are cut at wide gaps, and a region over 45 um of radius may be cut down
+# to copies of 8, since a median cut left 16 registers of u_sweep spread
+# over 76 um under one copy.
 source $::env(OAB_ROOT)/flow/clock_gates.tcl
-clock_gates_clone 30 16
+clock_gates_clone 30 16 {} 8
 detailed_placement
 
 # Scan chains by final placement, lock-up latches

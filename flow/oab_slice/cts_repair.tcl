@@ -4,8 +4,13 @@
 # ============================================================================
 
 # Macro clock pins
+# Each memory's buffer sits on a VDD_AGG strap of the cell grid.
 source $::env(OAB_ROOT)/flow/clock_tree.tcl
-clock_tree_attach 1
+clock_tree_attach 1 VDD_AGG M5
+
+# Far registers onto near leaves
+source $::env(OAB_ROOT)/flow/clock_gates.tcl
+clock_gates_near_leaves 30
 
 # Gate and memory latencies
 # The new buffers are legalized first, so the latencies are timed on their
@@ -13,7 +18,6 @@ clock_tree_attach 1
 # corner.
 detailed_placement
 set_propagated_clock [all_clocks]
-source $::env(OAB_ROOT)/flow/clock_gates.tcl
 clock_gates_balance [concat [clock_gates_inputs] $::clock_tree_macro_inputs] BUFx4_ASAP7_75t_L 30.0 4
 
 # Constraints on the built tree
