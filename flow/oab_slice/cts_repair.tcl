@@ -18,7 +18,12 @@ clock_gates_near_leaves 30
 # corner.
 detailed_placement
 set_propagated_clock [all_clocks]
-clock_gates_balance [concat [clock_gates_inputs] $::clock_tree_macro_inputs] BUFx4_ASAP7_75t_L 30.0 4
+
+# A late gate is fed from further up its branch. The tree builder pads a
+# gate's branch with delay chains that the balance cannot give back, and
+# one gate copy of u_seal came out 47.9 ps late behind three of them.
+clock_gates_balance [concat [clock_gates_inputs] $::clock_tree_macro_inputs] BUFx4_ASAP7_75t_L 30.0 4 \
+  {} 1
 
 # Constraints on the built tree
 # The port budgets count from the registers' mean clock arrival, which
