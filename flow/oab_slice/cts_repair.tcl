@@ -33,6 +33,15 @@ read_sdc $::env(OAB_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold cells
+# The kit's HB4xp67 gives about 34 ps at the fast corner where a BUFx2
+# gives 13 ps. With BUFx2 alone slice 15 put 1,214 hold buffers on the
+# lane inputs within 40 by 10 um of the pin edge, and the global router
+# detoured the append logic's critical nets around that spot. The
+# platform's don't-use list takes every xp cell, so this stage alone
+# releases the hold cells, and later repairs use BUFx2 as before.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Timing repair
 # About five hold buffers on each macro input are part of the slice's cell
 # budget, more than the repair's default share of the instance count.
