@@ -238,11 +238,68 @@ Worst hold or removal check         -71.6 ps, removal at      -26.1 ps, hold at
                                     second_stage``
 ==================================  ========================  ========================
 
-7. What failed or was not run
+7. Top 18 with repeaters on the rows
+====================================
+
+The stage ran again on top 18's global-routed and routed databases with
+the flow of main at commit 7c5ad31, which holds the repeater fix of commit
+25f3b12, in a scratch copy of the build folder (not a make target). The
+final stage built its GDS there, and sign-off ran in ``--only`` runs. Its
+repair closed as follows.
+
+::
+
+  [INFO FLW-0963] 169 repeaters on 355 wires of failing paths and slew violators
+  [INFO FLW-0966] 9 clock buffers for 28 slow sinks further than 30 um from their driver
+  [INFO RSZ-0032] Inserted 25 hold buffers.
+  [INFO FLW-0960] 574 new or resized cells to legalize, 57728 locked
+  [INFO FLW-0961] 1028 nets changed, 16 of them clock nets
+
+The detailed route went through 19,356, 2,153, 1,343, 41, 5 and 4
+violations to none in 69 min 36 s on 8 threads at a peak of 22.4 GB, and
+the whole stage took 1 h 26 min. The following table compares the two
+ECO databases in sign-off.
+
+======================================  ==========================  ==========================
+Figure                                  ECO of commit b92b4ab       ECO of commit 7c5ad31
+======================================  ==========================  ==========================
+Setup WNS, slow                         -169.8 ps                   -56.1 ps
+Setup endpoints missing, TNS, slow      17, -612.4 ps               17, -359.9 ps
+Output setup, slow                      -30.5 ps (``rec1_ready``)   -32.0 ps (``rec1_ready``)
+Hold WNS, slow / typical / fast         -21.6 / -25.8 / -31.5 ps    -20.2 / -26.3 / -29.2 ps
+Slew pins over 320 ps, slow             78, worst 457.2 ps          83, worst 450.4 ps
+Clock slew, typical                     79.8 ps at 5 pins           76.2 ps at 6 pins
+Port register skew, slow                61.6 ps, 92 registers       61.8 ps, 130 registers
+IR drop VDD / VSS                       1.124% / 1.599%             1.122% / 1.599%
+Power, typical                          77.2 mW                     77.2 mW
+LVS, gatesim, crossings, sdc            pass                        pass
+Router violations                       0                           0
+Routing group                           n/a                         pass, 843,580 um
+DRC                                     225 M4.W.3, tool row        225 M4.W.3, tool row
+======================================  ==========================  ==========================
+
+The path from ``scan_in[6]`` no longer misses. The worst setup path now
+runs from the lock-up latch ``scan_lockup_49609`` at a slice scan output
+to the scan input of ``u_egress/u_west/landing_data[222]``. The latch
+opens on the falling edge behind the slice branch of the trunk, about
+986 ps down the tree at the slow corner, so the path has about half a
+cycle for a wire across the spine. It misses by 56.1 ps in the functional
+modes and passes in the shift mode. The next 15 endpoints are the enable
+inputs of the egress port gate copies (``u_port_gate.region3_u_gate`` at
+-42.6 ps), which ``egr_ready`` reaches through ten buffers after its
+400 ps input delay.
+
+The hold misses at the scan retime inputs remain. The capture clock of
+``scan_retime_in[9]`` arrives at 573.4 ps at the fast corner, 105.2 ps
+after the register that sets the port budget's reference (468.2 ps), so
+its path needs 29.2 ps more than its three hold buffers give. The stage's
+hold repair listed this endpoint first at -31.1 ps, and its worst slack
+passed it within ten iterations, yet no new buffer lies on the path in the
+ECO database. Why was not traced.
+
+8. What failed or was not run
 =============================
 
-* The repeater step's fix (commit 25f3b12) was run only up to the step on
-  top 18's databases. No ECO stage with it has been routed.
 * The top's ECO database was signed off in ``--only`` runs that left out
   lock, design, bench, coverage, mutants and routing, and the goals group
   stopped with an error in that selection, since its bench figure comes

@@ -60,7 +60,11 @@ straps, late gates hopped*, section 4). Slice 15's and top 18's ECO rows
 are in *ECO stage on the global-routed database*. The ECO row is the stage's own
 report on extracted parasitics with the router's count in the DRC column,
 and the ECO s-o row the sign-off of the ECO database in ``--only`` runs,
-with the sign-off deck's marker count. Synthesis counts are in *First synthesis
+with the sign-off deck's marker count. Slice run 16 is slice 15's placement
+with the hold cells of *Slice 16: hold cells at the pin edge*, and its
+global route row gives the repair's closing figures. Top 18's ECO 2 rows
+are the ECO stage of commit 7c5ad31 on the same databases, in section 7
+of *ECO stage on the global-routed database*. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -138,4 +142,8 @@ slice 15   slice    ECO       -243.4      -872.2       -6.3        n/a        0 
 slice 15   slice    ECO s-o   -243.4      -878.5       -7.4        n/a        0          0         n/a
 top 18     top      ECO       -169.8      -691.8       -30.3       10,702     0          0         n/a
 top 18     top      ECO s-o   -169.8      -612.4       -31.5       10,702     0          225       n/a
+top 18     top      ECO 2     -56.1       -454.1       -30.5       10,702     0          0         n/a
+top 18     top      ECO2 s-o  -56.1       -359.9       -29.2       10,702     0          225       n/a
+slice 16   slice    CTS       +1.2        0.0          -36.7       5,823      not run    not run   45,661
+slice 16   slice    GRT       0.0         0.0          -9.4        6,357      0          not run   46,267
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
