@@ -105,7 +105,7 @@ Figure                                  Routed, no ECO stage        After the EC
 ======================================  ==========================  ==========================
 Setup WNS, slow                         -48.7 ps                    -169.8 ps
 Setup endpoints missing, TNS, slow      43, -288.6 ps               17, -612.4 ps
-Output setup, slow                      -39.0 ps (``scan_out[12]``) -30.5 ps (``rec1_ready``)
+Output setup, slow                      -39.0 ps, scan_out[12]      -30.5 ps, rec1_ready
 Hold WNS, slow / typical / fast         -26.1 / -28.5 / -31.8 ps    -21.6 / -25.8 / -31.5 ps
 Shift mode hold or removal, slow        -71.6 ps (removal)          -21.6 ps (hold)
 Slew pins over 320 ps, slow             116, worst 558.7 ps         78, worst 457.2 ps
@@ -115,7 +115,7 @@ IR drop VDD / VSS                       1.115% / 1.598%             1.124% / 1.5
 Power, typical                          77.1 mW                     77.2 mW
 LVS, IR, crossings, sdc, exceptions     pass                        pass
 Router violations                       0                           0
-DRC                                     225 M4.W.3, tool row              225 M4.W.3, tool row
+DRC                                     225 M4.W.3, tool row        225 M4.W.3, tool row
 ======================================  ==========================  ==========================
 
 The ECO stage cleared most of what it aims at. Fewer endpoints miss setup,
@@ -156,13 +156,6 @@ placed 224. That version has not been routed.
 The hold misses at the scan retime inputs (``scan_in[9]``, -31.5 ps at
 the fast corner) survived the stage as they survived every earlier repair.
 Their cause was not traced.
-
-The top after its ECO stage follows, drawn by ``flow/picture.tcl`` from the
-final database.
-
-.. image:: ../doc/images/oab_top_eco_18.png
-   :width: 480
-   :alt: Top 18 after its ECO stage
 
 
 5. Slice 15 through the new stage
@@ -265,7 +258,7 @@ Figure                                  ECO of commit b92b4ab       ECO of commi
 ======================================  ==========================  ==========================
 Setup WNS, slow                         -169.8 ps                   -56.1 ps
 Setup endpoints missing, TNS, slow      17, -612.4 ps               17, -359.9 ps
-Output setup, slow                      -30.5 ps (``rec1_ready``)   -32.0 ps (``rec1_ready``)
+Output setup, slow                      -30.5 ps, rec1_ready        -32.0 ps, rec1_ready
 Hold WNS, slow / typical / fast         -21.6 / -25.8 / -31.5 ps    -20.2 / -26.3 / -29.2 ps
 Slew pins over 320 ps, slow             78, worst 457.2 ps          83, worst 450.4 ps
 Clock slew, typical                     79.8 ps at 5 pins           76.2 ps at 6 pins
@@ -296,6 +289,13 @@ its path needs 29.2 ps more than its three hold buffers give. The stage's
 hold repair listed this endpoint first at -31.1 ps, and its worst slack
 passed it within ten iterations, yet no new buffer lies on the path in the
 ECO database. Why was not traced.
+
+The top after this stage follows, drawn by ``flow/picture.tcl`` from its
+final database.
+
+.. image:: ../doc/images/oab_top_eco_18.png
+   :width: 480
+   :alt: Top 18 after the ECO stage of commit 7c5ad31
 
 8. What failed or was not run
 =============================

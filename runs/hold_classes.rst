@@ -104,7 +104,7 @@ Hold buffers                           12,491        7,094
 Hold WNS after repair, fast            -1.9 ps       +7.5 ps
 Setup WNS after repair, slow           -0.0 ps       +1.0 ps
 Lock-up latches                        0             39
-Slice chain lengths                    2,011, 2,011, 2,011, 2,012 (both)
+Slice chain lengths                    2,011, 2,012  2,011, 2,012
 =====================================  ============  ============
 
 The scan buffers that remain fill the 20 ps margin on neighbours of one

@@ -69,7 +69,7 @@ under 80 ps of slack, up to 400), extracted minus re-estimated, with the
 stock wire RC and with 1.5 times its resistance.
 
 ==========================  ===========  =============  ==========
-Estimate                    Mean gap     Mean |gap|     Worst gap
+Estimate                    Mean gap     Mean absolute  Worst gap
 ==========================  ===========  =============  ==========
 Stock wire RC               +9.1 ps      12.1 ps        +61.5 ps
 Resistance times 1.5        -4.4 ps      14.3 ps        +70.7 ps

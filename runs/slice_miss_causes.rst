@@ -39,15 +39,15 @@ estimate with the flow's analyze_power_grid at the clock tree stage, on
 placement parasitics and the tool's default activity, gave the
 following. It is an estimate and not the sign-off workload.
 
-=======================================  ==============  ==============
+=======================================  ===============  ==============
 Figure (clock tree stage)                Flow of 69d59f1  With the fix
-=======================================  ==============  ==============
+=======================================  ===============  ==============
 VDD_AGG drop, bank 2 area                5.30 mV          2.64 mV
 VSS drop, bank 2 area                    6.00 mV          2.75 mV
 VDD_AGG drop at the memory buffers       3.5 to 5.5 mV    0.7 to 2.2 mV
 Worst VDD_AGG drop on the slice          6.37 mV          6.94 mV
 Worst VSS drop on the slice              8.13 mV          7.62 mV
-=======================================  ==============  ==============
+=======================================  ===============  ==============
 
 The estimate's worst spot is elsewhere in both runs. It lies at the row
 ends at x = 129.9 um beside record macro 5, where two of the tree

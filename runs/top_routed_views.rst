@@ -167,12 +167,12 @@ M4 vertical width that is an even multiple of the minimum), the first at
 (29.69, 256.33 um), not traced. levels stays open because the slice has not
 passed. The other groups follow.
 
-===========  ===========  ==============================================================
-Group        Result       What it found
-===========  ===========  ==============================================================
-placement,   pass         LVS passes with no short (top 15's swap short is gone), and
-structure,                the slice abstract matches the one the layout was made with.
-crossings,                IR drop passes.
+============  ===========  ==============================================================
+Group         Result       What it found
+============  ===========  ==============================================================
+placement,    pass         LVS passes with no short (top 15's swap short is gone), and
+structure,                 the slice abstract matches the one the layout was made with.
+crossings,                 IR drop passes.
 design,
 bench,
 coverage,
@@ -185,25 +185,25 @@ mutants, ir,
 exceptions,
 constrained,
 sdc, lvs
-electrical   open         10 of 19. 128 pins over the 320 ps slew limit at the slow
-                          corner, worst ``wire12077/A`` at 582.9 ps. No port lacks its
-                          buffer now (25 on top 15).
-slack        open         55 of 66. Setup -31.4 ps at the slow corner on 50 endpoints,
-                          worst ``u_egress/u_arbiter.head_destination[3]`` to
-                          ``u_egress/u_fifo/write_data[120]``. Hold -28.4 ps at the slow
-                          corner from ``scan_in[10]`` to its retime flop, and -28.4 ps
-                          at the fast corner on 46 endpoints, worst
-                          ``u_egress/u_output/entry0_data[69]`` to ``egr_data[69]``.
-clocks       open         17 of 24. Clock slew 71.3 ps at 14 pins at the typical corner,
-                          worst ``u_regs.u_apb.apb_prdata[29]`` (208 ps at 100 pins on
-                          top 15). Port register skew passes at the slow corner and
-                          misses at the typical and fast corners, 47.4 ps and 54.7 ps
-                          against 44.4 ps on 18 of 1,243 port registers, worst
-                          ``u_egress/u_output/egr_data[86]``.
-rtl          fail         709 registers and 1,367 macro inputs not paired. This
-                          database predates the RTL change of commit 8cbc53b made for
-                          this check.
-===========  ===========  ==============================================================
+electrical    open         10 of 19. 128 pins over the 320 ps slew limit at the slow
+                           corner, worst ``wire12077/A`` at 582.9 ps. No port lacks its
+                           buffer now (25 on top 15).
+slack         open         55 of 66. Setup -31.4 ps at the slow corner on 50 endpoints,
+                           worst ``u_egress/u_arbiter.head_destination[3]`` to
+                           ``u_egress/u_fifo/write_data[120]``. Hold -28.4 ps at the slow
+                           corner from ``scan_in[10]`` to its retime flop, and -28.4 ps
+                           at the fast corner on 46 endpoints, worst
+                           ``u_egress/u_output/entry0_data[69]`` to ``egr_data[69]``.
+clocks        open         17 of 24. Clock slew 71.3 ps at 14 pins at the typical corner,
+                           worst ``u_regs.u_apb.apb_prdata[29]`` (208 ps at 100 pins on
+                           top 15). Port register skew passes at the slow corner and
+                           misses at the typical and fast corners, 47.4 ps and 54.7 ps
+                           against 44.4 ps on 18 of 1,243 port registers, worst
+                           ``u_egress/u_output/egr_data[86]``.
+rtl           fail         709 registers and 1,367 macro inputs not paired. This
+                           database predates the RTL change of commit 8cbc53b made for
+                           this check.
+============  ===========  ==============================================================
 
 
 8. What failed or was not run
