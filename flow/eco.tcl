@@ -189,8 +189,10 @@ proc eco_repeaters { slack spacing cell } {
 # fast corner and its setup cost at the slow corner in ps, the worst of
 # those measured by inserting it at the D pins of the routed slice's port
 # registers (run table slice 14).
-# Pin properties come in the Liberty's unit, ps, while a path end's slack
-# is in seconds, so both slacks are read from the pin.
+# A path end's slack is in seconds and is converted to ps. The pin
+# property slack_min, read here before, aborted the session on slice 16
+# (an index out of range inside the timer at u_queue/lane0_item[57]/D),
+# so both slacks come from path ends.
 proc eco_hold_buffers { floor cells } {
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 \
@@ -199,7 +201,7 @@ proc eco_hold_buffers { floor cells } {
     if { [$pin is_top_level_port] } {
       continue
     }
-    lappend misses [list [get_full_name $pin] [get_property $pin slack_min]]
+    lappend misses [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mended 0
@@ -212,7 +214,12 @@ proc eco_hold_buffers { floor cells } {
       incr skipped
       continue
     }
-    set setup [get_property $pin slack_max]
+    set setup_ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if { $setup_ends == {} } {
+      incr skipped
+      continue
+    }
+    set setup [sta::time_sta_ui [[lindex $setup_ends 0] slack]]
     set chosen ""
     foreach entry $cells {
       lassign $entry cell gain cost

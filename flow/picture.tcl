@@ -17,5 +17,10 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 
+# Image height in pixels
+set pixels 1400
+if { [info exists ::env(OAB_PICTURE_PIXELS)] } {
+  set pixels $::env(OAB_PICTURE_PIXELS)
+}
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr { $height / 1400.0 }] $::env(OAB_PICTURE)
+save_image -resolution [expr { $height / double($pixels) }] $::env(OAB_PICTURE)
