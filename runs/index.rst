@@ -62,7 +62,9 @@ report on extracted parasitics with the router's count in the DRC column,
 and the ECO s-o row the sign-off of the ECO database in ``--only`` runs,
 with the sign-off deck's marker count. Slice run 16 is slice 15's placement
 with the hold cells of *Slice 16: hold cells at the pin edge*, and its
-global route row gives the repair's closing figures. Top 18's ECO 2 rows
+global route row gives the repair's closing figures, its routed row the
+final stage's report on the routed database and its sign-off row the
+sign-off of that database in ``--only`` runs. Top 18's ECO 2 rows
 are the ECO stage of commit 7c5ad31 on the same databases, in section 7
 of *ECO stage on the global-routed database*. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
@@ -146,4 +148,6 @@ top 18     top      ECO 2     -56.1       -454.1       -30.5       10,702     0 
 top 18     top      ECO2 s-o  -56.1       -359.9       -29.2       10,702     0          225       n/a
 slice 16   slice    CTS       +1.2        0.0          -36.7       5,823      not run    not run   45,661
 slice 16   slice    GRT       0.0         0.0          -9.4        6,357      0          not run   46,267
+slice 16   slice    routed    -28.9       -1,045.3     -5.3        6,357      0          0         n/a
+slice 16   slice    sign-off  -26.3       -843.6       -6.4        6,357      0          0         n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======

@@ -103,3 +103,98 @@ Global route repair, closing hold TNS      -250.1 ps           -223.8 ps
 With one hold cell of 34 ps the clock tree stage's repair left 370 hold
 endpoints short, the worst ``unit_rst_n`` from ``rst_n`` at -36.7 ps, which
 the global route stage's repair with BUFx2 brought to -9.4 ps.
+
+5. Detailed route and sign-off without the ECO stage
+=====================================================
+
+Slice 16 was routed from that global route in a scratch copy of the build
+folder. The detailed route went through 20,175, 4,139, 3,331, 193, 12, 1
+and 1 violations to none, in 83 min 10 s on 8 threads at a peak of
+21.9 GB, with 572,134 um of wire and 579,026 vias. The final stage built
+its GDS, and sign-off ran on it in two ``--only`` runs that left out the
+function groups, gatesim, rtl, equiv and size. The following table
+compares it with slice 14 after its ECO stage and slice 15 routed.
+
+======================================  ==================  ==================  ==================
+Figure                                  Slice 14, ECO       Slice 15, routed    Slice 16, routed
+======================================  ==================  ==================  ==================
+Setup WNS, slow                         -29.4 ps            -339.7 ps           -26.3 ps
+Setup endpoints missing, slow           23                  1,247               101
+Setup TNS, slow                         -307.8 ps           -130,500 ps         -843.6 ps
+Hold WNS, fast                          -18.6 ps            -17.7 ps            -6.4 ps
+Hold endpoints missing, fast            167                 n/a                 3
+Slew pins over 320 ps, slow             2                   352                 62
+Clock slew, typical (limit 60 ps)       159.7 ps            52.9 ps             46.7 ps
+Clock skew, slow                        n/a                 90.1 ps             87.8 ps
+Port register skew, slow (44.4 ps)      pass                40.7 ps             26.0 ps
+Register insertion mean, slow           n/a                 348.9 ps            344.6 ps
+IR drop VDD_AGG (limit 0.8%)            0.80171%            0.653%              0.664%
+IR drop VSS (limit 0.8%)                0.98%               0.633%              0.633%
+DRC, LVS                                pass                pass                pass
+Routing group                           n/a                 not run             pass
+Power, typical                          n/a                 85.2 mW             84.5 mW
+======================================  ==================  ==================  ==================
+
+The clocks and ir groups fail only because the pending rows
+``oab_slice:clocks`` and ``oab_slice:ir`` have nothing left under them.
+The worst setup paths now end at the lane port registers, fed from the
+input pins through the hold cells. The worst runs from ``in0_record[85]``
+through a BUFx2, an HB4xp67 (130.7 ps at the slow corner) and two more
+buffers to ``u_queue/lane0_item[85]``, and misses by 26.3 ps. An input
+port path must take at least about 75 ps at the fast corner for hold and
+at most about 220 ps at the slow corner for setup (this path's required
+time less its input delay). The hold cell alone takes 130.7 ps of that
+at the slow corner, where its Liberty's first table entry gives 67.1 ps
+against 33.8 ps at the fast corner, about the ratio of a BUFx2. The hold miss is ``unit_rst_n`` from ``rst_n`` again,
+at -6.4 ps.
+
+The routed slice follows, drawn by ``flow/picture.tcl`` at 880 pixels of
+height from the final database.
+
+.. image:: ../doc/images/oab_slice_routed_16.png
+   :width: 480
+   :alt: Slice 16 routed
+
+6. Hold cells at the top, probe
+===============================
+
+The same release of the hold cells was tried in the top's clock tree stage
+on top 18's placement and slice 14's views, at 4 threads, through global
+route. It is a probe in a scratch folder, and the change is not in the
+top's flow.
+
+=========================================  ==================  ==================
+Figure                                     Top 18              Probe
+=========================================  ==================  ==================
+Hold cells after the clock tree stage      9,928               6,867
+Cells after the clock tree stage           56,513              51,220
+Clock tree stage setup WNS, TNS            -23.5, -78.5 ps     -23.7, -750.3 ps
+Clock tree stage hold WNS                  -0.9 ps             -1.1 ps
+First route, overflow iterations           12                  10
+First route, wirelength                    951,675 um          934,351 um
+Global route repair, closing setup         -58.9 ps            -38.2 ps
+Global route repair, closing hold          +20.0 ps            +10.8 ps
+=========================================  ==================  ==================
+
+The top gains less than the slice, since its misses do not come from
+crowding, and its clock tree stage's setup TNS is about ten times worse. It
+should be judged when the top is rebuilt on slice 16's views.
+
+7. What failed or was not run
+=============================
+
+* Slice 16's sign-off left out the function groups, gatesim, rtl, equiv
+  and size, and it was run on a scratch copy of the build folder, not
+  from ``make signoff``.
+* Slice 16's ECO stage first stopped with an abort inside the timer at its
+  delay buffer step (commit d99655d changes that step). Its result is not
+  in this record yet.
+* The full global route after repair in section 2 ran in the same session
+  as the first, which may count the first one's usage, and it was not
+  repeated in a session of its own.
+* The hold miss at ``unit_rst_n`` from ``rst_n`` was not traced beyond its
+  clock arrivals.
+* Why the probe's hold cells worsen the top's clock tree stage TNS was not
+  traced.
+* The top has not been rebuilt on slice 16's views, so the levels group
+  has not been run with slice 16.
