@@ -81,7 +81,11 @@ The kit's HB4xp67 hold cell gives about 34 ps at the fast corner. The
 platform's don't-use list takes every xp cell, so commit b4f8c60 releases
 the HB cells in the clock tree stage's repair only. The later repairs use
 BUFx2 as before. The following table compares slice 15 and slice 16 from the
-same placement, both at 4 threads.
+same placement. Slice 15's stages ran at the flow's 8 threads and slice
+16's at 4. The global route of slice 15's clock tree database gave the same
+figures at 3, 4 and 8 threads, and whether the clock tree stage does was
+not checked, so a build by make at 8 threads may not repeat slice 16's
+databases exactly.
 
 =========================================  ==================  ==================
 Figure                                     Slice 15            Slice 16
@@ -194,6 +198,8 @@ should be judged when the top is rebuilt on slice 16's views.
   repeated in a session of its own.
 * The hold miss at ``unit_rst_n`` from ``rst_n`` was not traced beyond its
   clock arrivals.
+* Slice 16's clock tree and global route stages ran at 4 threads, where
+  the flow pins 8 (section 4).
 * Why the probe's hold cells worsen the top's clock tree stage TNS was not
   traced.
 * The top has not been rebuilt on slice 16's views, so the levels group
