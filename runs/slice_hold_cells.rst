@@ -82,10 +82,11 @@ platform's don't-use list takes every xp cell, so commit b4f8c60 releases
 the HB cells in the clock tree stage's repair only. The later repairs use
 BUFx2 as before. The following table compares slice 15 and slice 16 from the
 same placement. Slice 15's stages ran at the flow's 8 threads and slice
-16's at 4. The global route of slice 15's clock tree database gave the same
-figures at 3, 4 and 8 threads, and whether the clock tree stage does was
-not checked, so a build by make at 8 threads may not repeat slice 16's
-databases exactly.
+16's at 4. Slice 16's clock tree stage run again at 8 threads wrote a
+database identical to the byte (SHA-1 b48073a6). Its global route stage
+at 8 threads gave the same figures (wirelength, both repair tables and
+-21.4 ps) in a database whose bytes differ, so a build by make may route
+from guides that are not exactly those of slice 16.
 
 =========================================  ==================  ==================
 Figure                                     Slice 15            Slice 16
@@ -198,8 +199,9 @@ should be judged when the top is rebuilt on slice 16's views.
   repeated in a session of its own.
 * The hold miss at ``unit_rst_n`` from ``rst_n`` was not traced beyond its
   clock arrivals.
-* Slice 16's clock tree and global route stages ran at 4 threads, where
-  the flow pins 8 (section 4).
+* Slice 16's global route stage ran at 4 threads, where the flow pins 8.
+  At 8 threads it gives the same figures in a database that differs in
+  its bytes, and that database was not routed (section 4).
 * Why the probe's hold cells worsen the top's clock tree stage TNS was not
   traced.
 * The top has not been rebuilt on slice 16's views, so the levels group
