@@ -64,7 +64,11 @@ with the sign-off deck's marker count. Slice run 16 is slice 15's placement
 with the hold cells of *Slice 16: hold cells at the pin edge*, and its
 global route row gives the repair's closing figures, its routed row the
 final stage's report on the routed database and its sign-off row the
-sign-off of that database in ``--only`` runs. Top 18's ECO 2 rows
+sign-off of that database in ``--only`` runs. Its ECO stage's route was
+stopped after five passes, with the router's count in the DRC column. Top
+run 19 is the top's hold cells on slice 16's views, in section 7 of the
+same record, and its global route row gives the repair's closing figures.
+Top 18's ECO 2 rows
 are the ECO stage of commit 7c5ad31 on the same databases, in section 7
 of *ECO stage on the global-routed database*. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
@@ -150,4 +154,7 @@ slice 16   slice    CTS       +1.2        0.0          -36.7       5,823      no
 slice 16   slice    GRT       0.0         0.0          -9.4        6,357      0          not run   46,267
 slice 16   slice    routed    -28.9       -1,045.3     -5.3        6,357      0          0         n/a
 slice 16   slice    sign-off  -26.3       -843.6       -6.4        6,357      0          0         n/a
+slice 16   slice    ECO       stopped     n/a          n/a         n/a        0          6,141     n/a
+top 19     top      CTS       -50.7       -2,174.9     -2.2        6,676      not run    not run   51,086
+top 19     top      GRT       -106.9      -1,211.1     +20.0       7,317      0          not run   53,021
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======

@@ -160,7 +160,45 @@ height from the final database.
    :width: 480
    :alt: Slice 16 routed
 
-6. Hold cells at the top, probe
+6. The ECO stage
+================
+
+The ECO stage of commit a5d89fd first stopped on slice 16 at its
+delay buffer step, where the timer aborted while reading the pin property
+``slack_min`` of ``u_queue/lane0_item[57]/D``. Commit d99655d reads both
+slacks from path ends instead, and the stage then ran through its repair
+on the same databases.
+
+::
+
+  [INFO FLW-0963] 52 repeaters on 647 wires of failing paths and slew violators
+  [INFO FLW-0965] hold misses left by the repair: 147 take a buffer that covers them, 2 a smaller one that setup allows, 0 none
+  [INFO FLW-0960] 1131 new or resized cells to legalize, 45853 locked
+  [INFO FLW-0961] 1978 nets changed, 0 of them clock nets
+
+Its setup repair closed at +30.1 ps on its own estimates with its 30 ps
+margin, from -26.0 ps on the routed parasitics. The detailed route did not
+converge, and it was stopped after five passes. The following table
+compares its passes with those of slice 15's ECO stage.
+
+==========  ==================  ==================
+Pass        Slice 15, ECO       Slice 16, ECO
+==========  ==================  ==================
+1           23,277              26,834
+2           6,261               10,760
+3           5,479               9,588
+4           937                 6,471
+5           401                 6,141
+==========  ==================  ==================
+
+The fifth pass took 18 min 44 s and used about two of its eight threads,
+so few regions held most of the work. Where the violations lay was not
+read, since the router writes its report only at the end. The stage
+added 147 hold buffers at register D pins, most of them the lane port
+registers of ``u_queue`` whose inputs come from the crowded pin edge.
+That these caused the slow convergence was not checked.
+
+7. Hold cells at the top, probe
 ===============================
 
 The same release of the hold cells was tried in the top's clock tree stage
@@ -182,18 +220,45 @@ Global route repair, closing hold          +20.0 ps            +10.8 ps
 =========================================  ==================  ==================
 
 The top gains less than the slice, since its misses do not come from
-crowding, and its clock tree stage's setup TNS is about ten times worse. It
-should be judged when the top is rebuilt on slice 16's views.
+crowding, and its clock tree stage's setup TNS is about ten times worse.
 
-7. What failed or was not run
+The change was then built by make as top 19 (branch ``top-hold-cells``,
+commit 971a9d5) on slice 16's views without an ECO stage, from synthesis
+through global route. The table below compares it with top 18, which had
+neither the hold cells nor slice 16's views.
+
+=========================================  ==================  ==================
+Figure                                     Top 18              Top 19
+=========================================  ==================  ==================
+Register tree lateness at the root         212.1 ps            142.3 ps
+Hold cells after the clock tree stage      9,928               6,676
+Cells after the clock tree stage           56,513              51,086
+Clock tree stage setup WNS, TNS            -23.5, -78.5 ps     -50.7, -2,174.9 ps
+Clock tree stage hold WNS                  -0.9 ps             -2.2 ps
+First route, overflow iterations           12                  13
+First route, wirelength                    951,675 um          932,368 um
+Global route repair, first setup WNS       -68.3 ps            -108.7 ps
+Global route repair, closing setup         -58.9 ps            -106.9 ps
+Global route repair, closing hold          +20.0 ps            +20.0 ps
+Hold cells and buffers after global route  10,677              7,317
+=========================================  ==================  ==================
+
+Top 19 is worse on setup. Its global route repair started and ended at the
+enable inputs of the egress port gate copies (715 endpoints at first, 17
+at the end, worst ``u_egress/u_output/u_port_gate.region2_u_gate``), the
+class that top 18 also misses after its ECO stage. The two changes were
+not separated, so whether the hold cells or the new views move that path
+is not known, and the branch is not merged.
+
+8. What failed or was not run
 =============================
 
 * Slice 16's sign-off left out the function groups, gatesim, rtl, equiv
   and size, and it was run on a scratch copy of the build folder, not
   from ``make signoff``.
-* Slice 16's ECO stage first stopped with an abort inside the timer at its
-  delay buffer step (commit d99655d changes that step). Its result is not
-  in this record yet.
+* Slice 16's ECO stage did not converge in its detailed route and was
+  stopped after five passes at 6,141 violations (section 6), so slice 16
+  has no ECO database.
 * The full global route after repair in section 2 ran in the same session
   as the first, which may count the first one's usage, and it was not
   repeated in a session of its own.
@@ -204,5 +269,6 @@ should be judged when the top is rebuilt on slice 16's views.
   its bytes, and that database was not routed (section 4).
 * Why the probe's hold cells worsen the top's clock tree stage TNS was not
   traced.
-* The top has not been rebuilt on slice 16's views, so the levels group
-  has not been run with slice 16.
+* Top 19 was built only through global route, and the hold cells and
+  slice 16's views were not tried apart on it. The levels group has not
+  been run with slice 16.
