@@ -347,6 +347,29 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Routing layers as the flow set them
+source_step_tcl PRE GLOBAL_ROUTE
+
+# Global routes of every net
+# The guides read with the database give the global router no demand: an
+# incremental route of the unchanged slice 16 reported 0 of 3,252,600
+# resources used. The ECO's changed nets were then routed as if alone,
+# through the crowded bins, and the detailed route of slice 16's ECO stage
+# stalled at 6,141 violations after five passes. A full global route
+# with the flow's settings fills the grid before the repair.
+set route_access_args ""
+append_env_var route_access_args dbProcessNode -db_process_node 1
+append_env_var route_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$route_access_args
+set full_route_args "-congestion_iterations 30 -verbose"
+if { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] } {
+  set full_route_args $::env(GLOBAL_ROUTE_ARGS)
+}
+log_cmd global_route {*}$full_route_args \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_full.rpt
+
 foreach corner [sta::get_scenes] {
   log_cmd read_spef -corner $corner $before_spef
 }
@@ -357,9 +380,6 @@ log_cmd read_sdc $::env(OAB_FUNC_SDC)
 set_propagated_clock [all_clocks]
 eco_report before
 
-# Routing layers as the flow set them
-source_step_tcl PRE GLOBAL_ROUTE
-
 # Cells and net pins before the repair
 set block [ord::get_db_block]
 set masters {}
@@ -368,10 +388,9 @@ foreach inst [$block getInsts] {
 }
 set old_pins [eco_net_pins]
 
-# Global routing follows every change from here on. The global router
-# holds no routes of its own in this session, so the repair estimates each
-# net that it changes from its Steiner tree, while every other net keeps
-# its extracted parasitics.
+# Global routing follows every change from here on. The repair estimates
+# each net that it changes from its Steiner tree, while every other net
+# keeps its extracted parasitics.
 log_cmd global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -439,7 +458,7 @@ log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 # Global routing of the changed nets
 # Resistance-aware layer assignment keeps the new wires of critical paths
 # off M2 and M3, where the flow's long nets took most of their delay.
-log_cmd global_route -end_incremental -resistance_aware \
+log_cmd global_route -end_incremental -resistance_aware -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
