@@ -32,6 +32,48 @@ source $::env(OAB_ROOT)/scripts/scan_stitch.tcl
 scan_lockup {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} DLLx1_ASAP7_75t_L
 scan_lockup_slices DLLx1_ASAP7_75t_L
 
+# Latches that feed capture registers, on the capture root
+# A latch clocked from clk hangs on the register tree, which the routed
+# top 18 clocked 220 ps after the capture root at the slow corner. A
+# capture register behind such a latch samples it half a cycle less those
+# 220 ps after it opens, and scan_lockup_49609 to the scan input of
+# u_egress/u_west/landing_data[222] missed setup by 56.1 ps. On the
+# capture root the latch opens half a cycle before the register samples
+# it. It still closes before the later launch on the register tree
+# reaches its input, so its hold is not reduced.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set capture_net [$block findNet clock_root_capture_net]
+set reclocked 0
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup* [$inst getName]] } {
+    continue
+  }
+  set latch_clock [$inst findITerm CLK]
+  if { [$latch_clock getNet] != $clock_net } {
+    continue
+  }
+  set capture_loads 0
+  set other_loads 0
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set load_clock [[$load getInst] findITerm CLK]
+    if { $load_clock != "NULL" && [$load_clock getNet] == $capture_net } {
+      incr capture_loads
+    } else {
+      incr other_loads
+    }
+  }
+  if { $capture_loads > 0 && $other_loads == 0 } {
+    $latch_clock disconnect
+    $latch_clock connect $capture_net
+    incr reclocked
+  }
+}
+utl::info FLW 938 "$reclocked lock-up latches feeding capture registers moved to the capture root"
+
 # Wire buffers of the top's chain ports
 # The chains are stitched again here, so the buffers that placement put on
 # the wires between the port buffers and the old first and last flops now
