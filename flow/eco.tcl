@@ -402,8 +402,19 @@ est::set_parasitics_src placement
 # own figure. The margin covers most of that gap and the few ps by which
 # sign-off reads worse than the flow. At 40 ps the repair touched seven
 # times the nets of the trial at 15 ps, so 30 ps keeps the reroute small.
+# A level may set smaller margins. On slice 16 these margins left 300
+# hold misses after the setup repair, and 570 of the stage's 729 new cells,
+# most of them hold buffers, went into five 10 um bins at the pin edge
+# (cell area 71% at most before, 81% after). Its detailed route stalled at
+# 2,397 violations.
 set setup_margin 30
 set hold_margin 10
+if { [env_var_exists_and_non_empty OAB_ECO_SETUP_MARGIN] } {
+  set setup_margin $::env(OAB_ECO_SETUP_MARGIN)
+}
+if { [env_var_exists_and_non_empty OAB_ECO_HOLD_MARGIN] } {
+  set hold_margin $::env(OAB_ECO_HOLD_MARGIN)
+}
 
 # Repeaters on long wires
 # The repair estimates a new wire on the flow's mean layer, but the router
@@ -480,6 +491,9 @@ dict for {name terms} $new_pins {
   }
 }
 utl::info FLW 961 "$changed nets changed, $changed_clocks of them clock nets"
+
+# Repaired and placed database, for tracing a route that does not converge
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # Detailed routing with the flow's settings
 set route_args ""

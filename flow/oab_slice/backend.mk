@@ -13,6 +13,14 @@ SLICE_BACKEND_CORES := 8
 # detailed route sweeps the whole die and takes about 23 GB, so nothing
 # else that routes may run beside it.
 SLICE_ECO_CORES := 8
+
+# ECO margins in ps
+# The lane port paths of the slice have little room between setup and
+# hold, so a setup repair to the top's 30 ps margin breaks their hold, and
+# the hold buffers that restore it crowd the pin edge.
+SLICE_ECO_SETUP_MARGIN := 10
+SLICE_ECO_HOLD_MARGIN := 5
+
 SLICE_HANDOFF_FILES := oab_slice.lef oab_slice_slow.lib oab_slice_typ.lib \
                   oab_slice_fast.lib oab_slice.v oab_slice.spef oab_slice.gds \
                   oab_slice_clock_slow.txt oab_slice_clock_typ.txt oab_slice_clock_fast.txt
@@ -21,7 +29,7 @@ SLICE_CTS_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/cts.tcl flow/oab_slice/cts_
                   flow/clock_tree.tcl flow/clock_gates.tcl
 SLICE_GRT_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/route.tcl
 SLICE_ROUTE_INPUTS := $(SLICE_SETTINGS)
-SLICE_ECO_INPUTS := $(SLICE_SETTINGS) flow/eco.tcl flow/oab_slice/route.tcl \
+SLICE_ECO_INPUTS := $(SLICE_SETTINGS) flow/eco.tcl flow/oab_slice/route.tcl flow/oab_slice/backend.mk \
                   constraints/oab_slice_func.sdc
 SLICE_FINAL_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/final.tcl flow/final_timing.tcl
 SLICE_HANDOFF_INPUTS := $(SLICE_SETTINGS) flow/oab_slice/handoff.tcl flow/clock_figures.tcl
@@ -76,6 +84,7 @@ $(SLICE)/routed.odb: $(SLICE_RESULTS)/5_route.odb
 # Timing and slew ECO on the routed slice's extracted parasitics
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.stamp
 	$(call orfs,oab_slice) NUM_CORES=$(SLICE_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	  OAB_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) OAB_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 
 $(SLICE)/eco.odb: $(SLICE_RESULTS)/5_4_eco.odb
