@@ -25,6 +25,22 @@ source $::env(OAB_ROOT)/flow/clock_gates.tcl
 clock_gates_clone 30 16 [clock_gates_of_ports]
 detailed_placement -max_displacement {250 200}
 
+# Port register gates in the fastest flavour
+# The egress port gates take their enable from egr_ready, whose budget
+# leaves them little of the cycle. At global route on top 20 the setup time
+# of the gate copy in region 2 alone took 66.4 ps. The SLVT flavour of the
+# same cell needs about 35 ps and keeps every pin shape.
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach name $::clock_gates_cloned {
+  set gate [[ord::get_db_block] findInst $name]
+  if { $gate != "NULL" && [[$gate getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+    $gate swapMaster $fast_gate
+    incr swapped
+  }
+}
+utl::info FLW 939 "$swapped port register gates swapped to ICGx1_ASAP7_75t_SL"
+
 # Scan chains by final placement, lock-up latches
 # The latches are placed before the tree, so each one is a sink of the
 # branch that clocks it.
