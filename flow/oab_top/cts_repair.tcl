@@ -42,6 +42,13 @@ read_sdc $::env(OAB_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold cells
+# As in the slice, the kit's HB4xp67 (about 34 ps at the fast corner
+# against 13 ps for a BUFx2) serves this stage's hold repair only. On top
+# 18's placement it took the hold buffers from 9,928 to 6,867 and the global
+# route repair's closing setup from -58.9 ps to -38.2 ps.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Timing repair
 repair_timing_helper -max_buffer_percent 40
 # The flow hands DETAIL_PLACEMENT_ARGS to the placement stages only, so the
