@@ -16,7 +16,8 @@ shift
 digest=$(
   {
     for file in "$@"; do
-      printf '%s\n' "$file"
+      # The published slice views are named by absolute path
+      printf '%s\n' "${file#"$PWD"/}"
       if [ -f "$file" ]; then
         cat "$file"
       else
