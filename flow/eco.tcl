@@ -505,8 +505,10 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
-# Twenty passes at most
-# The flow's own route of top 18 ended with no violation after 8 passes.
+# Pass limit
+# Twenty passes apply only outside the flow, which always sets
+# DETAILED_ROUTE_END_ITERATION (64). Slice 16's stage with the slice
+# margins needed 30 passes to reach one violation.
 if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   append route_args " -droute_end_iter 20"
 } else {

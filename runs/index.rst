@@ -70,7 +70,14 @@ run 19 is the top's hold cells on slice 16's views, in section 7 of the
 same record, and its global route row gives the repair's closing figures.
 Top 18's ECO 2 rows
 are the ECO stage of commit 7c5ad31 on the same databases, in section 7
-of *ECO stage on the global-routed database*. Synthesis counts are in *First synthesis
+of *ECO stage on the global-routed database*. Slice 16's ECO 2 and ECO 3
+rows and tops 20 to 22 are in *ECO stage on a filled routing grid*. ECO 2
+is the stage with the full global route of commit fb37b04, stopped after
+six passes of its detailed route, and ECO 3 adds the slice margins of
+commit 59eb0ab; its DRC column is the router's count after 45 passes, with
+the stage still routing. The global route rows of tops 20 to 22 give the repair's
+own setup figures. Top 20's stage stopped with GRT-0232 after its hold
+repair, and top 21's was stopped by hand in its hold repair. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -157,4 +164,12 @@ slice 16   slice    sign-off  -26.3       -843.6       -6.4        6,357      0 
 slice 16   slice    ECO       stopped     n/a          n/a         n/a        0          6,141     n/a
 top 19     top      CTS       -50.7       -2,174.9     -2.2        6,676      not run    not run   51,086
 top 19     top      GRT       -106.9      -1,211.1     +20.0       7,317      0          not run   53,021
+slice 16   slice    ECO 2     stopped     n/a          n/a         n/a        0          2,397     n/a
+slice 16   slice    ECO 3     n/a         n/a          n/a         n/a        0          1         n/a
+top 20     top      CTS       -39.0       -332.8       -3.1        8,596      not run    not run   55,273
+top 20     top      GRT       -137.2      -1,639.3     failed      n/a        0          not run   n/a
+top 21     top      CTS       -63.5       -578.2       -3.1        8,673      not run    not run   55,351
+top 21     top      GRT       -151.1      -2,008.0     stopped     n/a        0          not run   n/a
+top 22     top      CTS       -9.6        -21.9        -3.2        6,797      not run    not run   51,268
+top 22     top      GRT       -27.2       -35.8        running     n/a        0          not run   n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
