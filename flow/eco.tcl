@@ -347,6 +347,29 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Routing layers as the flow set them
+source_step_tcl PRE GLOBAL_ROUTE
+
+# Global routes of every net
+# The guides read with the database give the global router no demand: an
+# incremental route of the unchanged slice 16 reported 0 of 3,252,600
+# resources used. The ECO's changed nets were then routed as if alone,
+# through the crowded bins, and the detailed route of slice 16's ECO stage
+# stalled at 6,141 violations after five passes. A full global route
+# with the flow's settings fills the grid before the repair.
+set route_access_args ""
+append_env_var route_access_args dbProcessNode -db_process_node 1
+append_env_var route_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$route_access_args
+set full_route_args "-congestion_iterations 30 -verbose"
+if { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] } {
+  set full_route_args $::env(GLOBAL_ROUTE_ARGS)
+}
+log_cmd global_route {*}$full_route_args \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_full.rpt
+
 foreach corner [sta::get_scenes] {
   log_cmd read_spef -corner $corner $before_spef
 }
@@ -357,9 +380,6 @@ log_cmd read_sdc $::env(OAB_FUNC_SDC)
 set_propagated_clock [all_clocks]
 eco_report before
 
-# Routing layers as the flow set them
-source_step_tcl PRE GLOBAL_ROUTE
-
 # Cells and net pins before the repair
 set block [ord::get_db_block]
 set masters {}
@@ -368,10 +388,9 @@ foreach inst [$block getInsts] {
 }
 set old_pins [eco_net_pins]
 
-# Global routing follows every change from here on. The global router
-# holds no routes of its own in this session, so the repair estimates each
-# net that it changes from its Steiner tree, while every other net keeps
-# its extracted parasitics.
+# Global routing follows every change from here on. The repair estimates
+# each net that it changes from its Steiner tree, while every other net
+# keeps its extracted parasitics.
 log_cmd global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -383,8 +402,19 @@ est::set_parasitics_src placement
 # own figure. The margin covers most of that gap and the few ps by which
 # sign-off reads worse than the flow. At 40 ps the repair touched seven
 # times the nets of the trial at 15 ps, so 30 ps keeps the reroute small.
+# A level may set smaller margins. On slice 16 these margins left 300
+# hold misses after the setup repair, and 570 of the stage's 729 new cells,
+# most of them hold buffers, went into five 10 um bins at the pin edge
+# (cell area 71% at most before, 81% after). Its detailed route stalled at
+# 2,397 violations.
 set setup_margin 30
 set hold_margin 10
+if { [env_var_exists_and_non_empty OAB_ECO_SETUP_MARGIN] } {
+  set setup_margin $::env(OAB_ECO_SETUP_MARGIN)
+}
+if { [env_var_exists_and_non_empty OAB_ECO_HOLD_MARGIN] } {
+  set hold_margin $::env(OAB_ECO_HOLD_MARGIN)
+}
 
 # Repeaters on long wires
 # The repair estimates a new wire on the flow's mean layer, but the router
@@ -439,7 +469,7 @@ log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 # Global routing of the changed nets
 # Resistance-aware layer assignment keeps the new wires of critical paths
 # off M2 and M3, where the flow's long nets took most of their delay.
-log_cmd global_route -end_incremental -resistance_aware \
+log_cmd global_route -end_incremental -resistance_aware -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -462,6 +492,9 @@ dict for {name terms} $new_pins {
 }
 utl::info FLW 961 "$changed nets changed, $changed_clocks of them clock nets"
 
+# Repaired and placed database, for tracing a route that does not converge
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
 # Detailed routing with the flow's settings
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -472,8 +505,10 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
-# Twenty passes at most
-# The flow's own route of top 18 ended with no violation after 8 passes.
+# Pass limit
+# Twenty passes apply only outside the flow, which always sets
+# DETAILED_ROUTE_END_ITERATION (64). Slice 16's stage with the slice
+# margins needed 30 passes to reach one violation.
 if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   append route_args " -droute_end_iter 20"
 } else {
