@@ -166,7 +166,7 @@ Global route, repair closing setup WNS     -106.9 ps       -137.2 ps       -151.
 Endpoints still short of setup             17              23              23              2
 Hold endpoints found by the repair         n/a             2,443           2,783           955
 Worst hold before the hold repair          n/a             -79.0 ps        -81.7 ps        -44.7 ps
-Stage result                               completed       GRT-0232        stopped         running
+Stage result                               completed       GRT-0232        stopped         completed
 =========================================  ==============  ==============  ==============  ==============
 
 Without the hold cells, the hold repair of the global route stage met
@@ -175,9 +175,10 @@ Without the hold cells, the hold repair of the global route stage met
 incremental route after it stopped with GRT-0232 (routing congestion too
 high). Top 21 was in the same repair, 2,783 endpoints short, when it was
 stopped by hand, so its stage has no result. The port gate enables are
-the worst endpoints of tops 19 to 21 (``u_port_gate.region2_u_gate/ENA``)
-and are no longer among the worst of top 22, whose repair ends at
-``u_egress/u_fifo/u_write_gate.u_gate/ENA``.
+the worst endpoints of tops 19 to 21 (``u_port_gate.region2_u_gate/ENA``).
+Top 22's setup repair ends at ``u_egress/u_fifo/u_write_gate.u_gate/ENA``,
+but its database read afresh puts the port gate enables first again
+(section 6).
 
 The detailed route of the stage converged far better than the run of
 section 2, but not to the end. Its violations by pass were 21,646, 5,662,
@@ -201,12 +202,39 @@ Top 22's first global route ended with no overflow at 21.58% mean use and
 (``u_egress/u_west/landing_data[423]``) and closed at -27.2 ps on 2
 endpoints, the worst the enable of ``u_egress/u_fifo/u_write_gate.u_gate``,
 with -35.8 ps in all. The hold repair found 955 endpoints short of its
-20 ps margin, worst -44.7 ps at the egress FIFO memory inputs, and had
-reached -3.7 ps after 270 of its iterations when this record was written.
-The stage had not ended, so its closing hold and cell counts, its
-incremental route and the detailed route are not known. The following
-table compares its setup repair with top 18's, which was built on slice
-14's views.
+20 ps margin, worst -44.7 ps at the egress FIFO memory inputs, and closed
+at +20.0 ps with 606 hold buffers in its last pass. The stage took 2 h
+23 min, most of it in that repair, and ended with 53,140 cells, 7,337 of
+them hold buffers, and 939,253 um of global route.
+
+The stage's database read in a session of its own, with global route
+parasitics, does not agree with the repair's closing figures. Setup is
+-85.5 ps (TNS -4,116.5 ps), and the worst endpoints are the egress port
+gate enables again, then ``u_ingress/g_stream[1].u_skid.entry_order``.
+Hold is -17.3 ps at the egress data outputs (``egr_data[130]``).
+
+::
+
+                      400.0 1288.7 v input external delay
+     1   10.9   44.3   24.4 1313.0 v egr_ready (in)
+     2    2.1   11.1   23.6 1336.6 v input266/Y (BUFx12f_ASAP7_75t_SL)
+     2    8.4   41.8   37.8 1374.5 v u_egress/u_output/_3066_/Y (OA21x2_ASAP7_75t_SL)
+     4   19.3   14.7   28.6 1403.1 v wire12469/Y (BUFx12f_ASAP7_75t_SL)
+     5   17.6   19.1   63.3 1466.3 v wire12468/Y (BUFx12f_ASAP7_75t_SL)
+                70.1   22.0 1488.4 v u_egress/u_output/u_port_gate.region2_u_gate/ENA (ICGx1_ASAP7_75t_SL)
+                      584.1 1473.0   clock network delay (propagated)
+                      -43.1 1402.9   library setup time
+                             -85.5   slack (VIOLATED)
+
+The SLVT gate's setup time is 43.1 ps where the RVT gate's was 66.4 ps,
+but the gate's clock now arrives 304.6 ps before the late arrival of the
+register that the budget counts from, against 207 ps on top 20, and the
+enable takes 199.7 ps from the port. The class is not closed by the
+gate's flavour. Its cause is the gate's early clock, and moving the
+gate's subtree delay above the gate has not been tried. Which of the
+repair's estimate and the fresh reading is nearer the routed result is
+not known, since top 22 was not routed. The following table compares
+its setup repair with top 18's, which was built on slice 14's views.
 
 =========================================  ==================  ==================
 Figure                                     Top 18              Top 22
@@ -217,6 +245,8 @@ Setup WNS before repair                    n/a                 -84.6 ps
 Repair closing setup WNS                   -58.9 ps            -27.2 ps
 Endpoints still short of setup             13                  2
 Hold buffers after the clock tree stage    9,928               6,797
+Setup WNS of the stage's database, read    n/a                 -85.5 ps
+afresh
 =========================================  ==================  ==================
 
 7. The top's drc with signoff 1.6d
@@ -247,8 +277,11 @@ markers on the rails, so the ``tool:`` row stands.
   written.
 * Top 20's global route stage stopped with GRT-0232, and top 21's was
   stopped by hand, so neither has a global route database.
-* Top 22 had not finished its global route stage, and none of tops 20 to
-  22 was routed.
+* None of tops 20 to 22 was routed. Top 22's detailed route was to follow
+  the slice's ECO route, since the two do not fit in memory together, and
+  it was called off when the slice's route ran past the session's time.
+* The repair's own closing setup of top 22 (-27.2 ps) and a fresh reading
+  of its database (-85.5 ps) disagree, and the cause was not traced.
 * The lock-up latch change and the SLVT gates were not tried apart on the
   same placement with the hold cells. Top 21 read worse than top 20 at the
   clock tree stage (-63.5 ps against -39.0 ps), and its worst paths were

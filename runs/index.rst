@@ -171,5 +171,5 @@ top 20     top      GRT       -137.2      -1,639.3     failed      n/a        0 
 top 21     top      CTS       -63.5       -578.2       -3.1        8,673      not run    not run   55,351
 top 21     top      GRT       -151.1      -2,008.0     stopped     n/a        0          not run   n/a
 top 22     top      CTS       -9.6        -21.9        -3.2        6,797      not run    not run   51,268
-top 22     top      GRT       -27.2       -35.8        running     n/a        0          not run   n/a
+top 22     top      GRT       -27.2       -35.8        +20.0       7,337      0          not run   53,140
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
