@@ -507,8 +507,9 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
 # Pass limit
 # Twenty passes apply only outside the flow, which always sets
-# DETAILED_ROUTE_END_ITERATION (64). Slice 16's stage with the slice
-# margins needed 30 passes to reach one violation.
+# DETAILED_ROUTE_END_ITERATION (64). A level may set fewer for this stage
+# alone. Slice 16's stage with the slice margins reached one violation at
+# pass 29 and held it to pass 54.
 if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   append route_args " -droute_end_iter 20"
 } else {

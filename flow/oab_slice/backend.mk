@@ -21,6 +21,12 @@ SLICE_ECO_CORES := 8
 SLICE_ECO_SETUP_MARGIN := 10
 SLICE_ECO_HOLD_MARGIN := 5
 
+# ECO route pass limit
+# Slice 16's ECO route reached one violation at pass 29 and held it to
+# pass 54. Passes 30 to 35 took 6 min together, and passes 36 to 54 took
+# 72 min with no change, up to 29 min each on the last tile.
+SLICE_ECO_ROUTE_PASSES := 36
+
 SLICE_HANDOFF_FILES := oab_slice.lef oab_slice_slow.lib oab_slice_typ.lib \
                   oab_slice_fast.lib oab_slice.v oab_slice.spef oab_slice.gds \
                   oab_slice_clock_slow.txt oab_slice_clock_typ.txt oab_slice_clock_fast.txt
@@ -85,7 +91,7 @@ $(SLICE)/routed.odb: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.stamp
 	$(call orfs,oab_slice) NUM_CORES=$(SLICE_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
 	  OAB_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) OAB_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	  RUN_LOG_NAME_STEM=5_4_eco run
+	  DETAILED_ROUTE_END_ITERATION=$(SLICE_ECO_ROUTE_PASSES) RUN_LOG_NAME_STEM=5_4_eco run
 
 $(SLICE)/eco.odb: $(SLICE_RESULTS)/5_4_eco.odb
 	cp $< $@
