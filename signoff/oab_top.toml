@@ -154,7 +154,7 @@ reason = "byte address bits below the word: the registers are 32-bit words at wo
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lock-up latches joining clock gate groups of the top's chains and the top's retime flops to the slice scan pins, each driving one scan input or retime flop of a chain"
+reason = "lock-up latches joining clock gate groups of the top's chains, each driving one scan input of a chain"
 
 # Runs beyond the twelve of the bench
 # The memory models read the stuck cells of the bist_fault run from its

@@ -43,10 +43,14 @@ utl::info FLW 939 "$swapped port register gates swapped to ICGx1_ASAP7_75t_SL"
 
 # Scan chains by final placement, lock-up latches
 # The latches are placed before the tree, so each one is a sink of the
-# branch that clocks it.
+# branch that clocks it. The slice scan pins take none. The trunk clocks
+# the top's registers at the slice pin latency plus the slice's
+# insertion, so the retime flops and the slices' first and last scan
+# flops share one latency. On top 22's placement without those latches
+# the slice scan inputs kept 189.4 ps of hold and the retime outputs
+# 31.4 ps at the clock tree stage.
 source $::env(OAB_ROOT)/scripts/scan_stitch.tcl
 scan_lockup {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} DLLx1_ASAP7_75t_L
-scan_lockup_slices DLLx1_ASAP7_75t_L
 
 # Latches that feed capture registers, on the capture root
 # A latch clocked from clk hangs on the register tree, which the routed

@@ -30,10 +30,6 @@ clock_gates_balance [clock_gates_inputs $::clock_gates_cloned] BUFx4_ASAP7_75t_L
 # the net above its buffer again.
 clock_gates_far_inputs 60 BUFx4_ASAP7_75t_L
 
-# Lock-up latches at the slice scan inputs
-source $::env(OAB_ROOT)/scripts/scan_stitch.tcl
-scan_lockup_slice_clocks
-
 # Constraints on the built tree
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the SDC is read again.
