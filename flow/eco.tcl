@@ -333,42 +333,22 @@ log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_
   $extract_script >& $::env(LOG_DIR)/5_4_eco_extract.log
 file delete $::env(DESIGN_NAME).totCap
 
-# Global-routed database
-# The routed database and the global-routed one hold the same cells in the
-# same places, and only the routed one has wires. The repair runs on the
-# global-routed one with the routed wires' parasitics, and the whole level
-# is routed again from its guides, as the flow's own route stage does. An
-# incremental route on the routed database took as long per pass as the
-# flow's whole route (20 min for the first pass on top 18), and stopped
-# on DRT-1231 at cells that the ECO never touched on the slice, top 16 and
-# top 18.
+# Routed database
+# The repair runs on the routed database itself, and only the nets that it
+# changes are routed again. The stage first repaired the global-routed
+# database and routed the whole level again from its guides, but a new
+# route moves every wire: slice 16's stage closed its repair at +10.0 ps
+# and came out of the new route at -68.3 ps, against -26.0 ps before it,
+# and top 18's went from -48.7 ps to -56.1 ps.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/5_1_grt.odb
+log_cmd read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Routing layers as the flow set them
+# Fillers out, routing layers as the flow set them
+remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
-
-# Global routes of every net
-# The guides read with the database give the global router no demand: an
-# incremental route of the unchanged slice 16 reported 0 of 3,252,600
-# resources used. The ECO's changed nets were then routed as if alone,
-# through the crowded bins, and the detailed route of slice 16's ECO stage
-# stalled at 6,141 violations after five passes. A full global route
-# with the flow's settings fills the grid before the repair.
-set route_access_args ""
-append_env_var route_access_args dbProcessNode -db_process_node 1
-append_env_var route_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$route_access_args
-set full_route_args "-congestion_iterations 30 -verbose"
-if { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] } {
-  set full_route_args $::env(GLOBAL_ROUTE_ARGS)
-}
-log_cmd global_route {*}$full_route_args \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_full.rpt
 
 foreach corner [sta::get_scenes] {
   log_cmd read_spef -corner $corner $before_spef
@@ -388,9 +368,10 @@ foreach inst [$block getInsts] {
 }
 set old_pins [eco_net_pins]
 
-# Global routing follows every change from here on. The repair estimates
-# each net that it changes from its Steiner tree, while every other net
-# keeps its extracted parasitics.
+# Global routing follows every change from here on. The global router
+# holds no routes of its own in this session, so the repair estimates each
+# net that it changes from its Steiner tree, while every other net keeps
+# its extracted parasitics.
 log_cmd global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -477,7 +458,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Nets whose pins changed or moved
+# Wires of every net whose pins changed or moved
 set changed 0
 set changed_clocks 0
 set new_pins [eco_net_pins]
@@ -485,12 +466,22 @@ dict for {name terms} $new_pins {
   if { [dict exists $old_pins $name] && [dict get $old_pins $name] == $terms } {
     continue
   }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
   incr changed
-  if { [[$block findNet $name] getSigType] == "CLOCK" } {
+
+  # A clock net routed again takes the default rule
+  # On top 16, 348 of the 708 violations that the router never cleared
+  # were double-spaced clock wires against the supply rails at cell pins.
+  if { [$net getSigType] == "CLOCK" } {
     incr changed_clocks
+    $net setNonDefaultRule NULL
   }
 }
-utl::info FLW 961 "$changed nets changed, $changed_clocks of them clock nets"
+utl::info FLW 961 "$changed nets to route again, $changed_clocks of them clock nets"
 
 # Repaired and placed database, for tracing a route that does not converge
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
@@ -515,8 +506,43 @@ if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
 } else {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 }
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log {*}$route_args -verbose 1
+
+# The router can stop on DRT-1231 at a pin of a net whose wires were
+# destroyed, on a cell that the ECO never touched, when none of the pin's
+# access points falls inside the routing window that holds the pin. After
+# each stop that cell's nets lose their wires too, and the route runs
+# again. The error carries only the message number, so the router's
+# output is kept to find the pin.
+set attempt 1
+set attempts 5
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch { log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log {*}$route_args -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
+    error $message
+  }
+  set inst_name [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    error $message
+  }
+  utl::warn FLW 974 "detailed route attempt $attempt stopped at $pin_name, its nets are routed again"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr attempt
+}
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {
