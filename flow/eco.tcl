@@ -421,7 +421,22 @@ if { [env_var_equals SKIP_PIN_SWAP 1] } {
   append repair_args " -skip_pin_swap"
 }
 log_cmd repair_design -verbose
+
+# Hold buffers kept as they are through the setup repair
+# On slice 16 the setup repair swapped the threshold of 307 cells, most of
+# them hold buffers on the lane port paths, which broke the hold of 143
+# endpoints (-32.5 ps), and the hold repair then put 246 new buffers on
+# the same paths.
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
+    lappend hold_cells [get_cells [$inst getName]]
+  }
+}
+utl::info FLW 967 "[llength $hold_cells] hold buffers held through the setup repair"
+set_dont_touch $hold_cells
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$repair_args
+unset_dont_touch $hold_cells
 log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   {*}$repair_args
 eco_hold_buffers 2 {{BUFx2_ASAP7_75t_SL 10.5 17.6} {BUFx2_ASAP7_75t_L 12.2 23.2} \
