@@ -92,3 +92,53 @@ The latest port registers are 16 input registers of the second ingress
 skid buffer's first entry (``g_stream[1].u_skid.g_entry[0].stored``), 35.5 ps
 after the mean. The global route figures are estimates, and routing
 moves them. They are compared with the routed figures in section 6.
+
+4. Slice 16's ECO stage with a pass limit
+=========================================
+
+The stage ran again as in the earlier record, at commit a6a2c17 with the
+slice margins of 10 ps and 5 ps and a pass limit of 36, on eight threads.
+Its repair matched the earlier run's (52 repeaters, 336 cells resized of
+which 307 by threshold swap, 246 hold buffers, 797 changed nets), but its
+route did not: the first pass left 21,366 violations where the earlier
+run left 21,646, and the route held 7 violations from pass 21 to its last pass, 33,
+where the earlier one reached one. The router is not repeatable between
+these two runs at a fixed thread count. The seven violations lie within
+3 um of each other at x = 107.6 um to 109.5 um, y = 5.7 um to 7.5 um, in
+the crowded bins at the pin edge (two M3 shorts of a hold buffer's net
+to VDD_AGG, an M3 spacing to VSS, and four end-of-line rules on M2).
+
+The routed result is worse than the database that the stage started
+from, as the following table shows. Both rows are the stage's own
+reports on extracted parasitics.
+
+==========================  ==================  ==================
+Figure                      Before the stage    After the stage
+==========================  ==================  ==================
+Setup WNS, slow corner      -26.0 ps            -68.3 ps
+Setup TNS                   -817.9 ps           -4,194.4 ps
+Hold WNS, fast corner       -5.8 ps             -4.9 ps
+Hold TNS                    -8.9 ps             -31.0 ps
+Router violations           0                   7
+Stage wall time             n/a                 2 h 24 min
+==========================  ==================  ==================
+
+Two causes show in the log. The setup repair closed at +10.0 ps on its
+own estimates, but 307 of its 336 resized cells were threshold swaps,
+most of them on the hold buffers of the lane port paths. That broke the
+hold of 143 endpoints (-32.5 ps), and the hold repair put 246 buffers on
+the same paths and closed at -9.7 ps. The worst path after the stage,
+``in1_record[110]`` to ``u_queue/lane1_item[110]``, runs through six hold
+buffers, three of them new. Second, the stage routes the whole slice
+again from its guides, so every wire moves and the repair's figures do
+not carry over to the new route. Top 18's stage had gone the same way,
+from -48.7 ps routed to -56.1 ps (*ECO stage on a filled routing grid*).
+The stage's database was not signed off, and its hand-off views were not
+written.
+
+Both causes are addressed at commit af1884a. The stage repairs the
+routed database, destroys the wires of the nets whose pins changed and
+routes only those, restarting on the nets of a cell where the router
+stops on DRT-1231, as the stage did before commit 43700f7. The hold
+buffers are held with dont_touch through the setup repair and released
+for the hold repair.
