@@ -253,7 +253,7 @@ This reading read the SDC before it estimated the parasitics, so the port
 budgets counted from a register chosen on unestimated wires, 70.0 ps after
 the mean at the slow corner. Read as sign-off reads, with the parasitics
 first, setup is -52.1 ps and the port gate enables miss by 9.9 ps
-(*Slice ECO pass limit and top 22 routed*, section 2).
+(*ECO on the routed level and top 23*, section 2).
 
 7. The top's drc with signoff 1.6d
 ==================================

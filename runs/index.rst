@@ -77,7 +77,15 @@ six passes of its detailed route, and ECO 3 adds the slice margins of
 commit 59eb0ab; its DRC column is the router's count after 45 passes, with
 the stage still routing. The global route rows of tops 20 to 22 give the repair's
 own setup figures. Top 20's stage stopped with GRT-0232 after its hold
-repair, and top 21's was stopped by hand in its hold repair. Synthesis counts are in *First synthesis
+repair, and top 21's was stopped by hand in its hold repair. Slice 16's
+ECO 4 row and top 23 are in *ECO on the routed level and top 23*. ECO 4
+is the stage of commit a6a2c17 with a pass limit of 36, and its row is
+the stage's own report on extracted parasitics with the router's count.
+Top 23 is top 22's placement with the clock tree stage of commit
+0b56733. Its global route row gives the repair's own figures, its routed
+row the final stage's report on the routed database, and its sign-off
+row the sign-off of that database without the ECO stage in ``--only``
+runs, with drc not run. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -172,4 +180,9 @@ top 21     top      CTS       -63.5       -578.2       -3.1        8,673      no
 top 21     top      GRT       -151.1      -2,008.0     stopped     n/a        0          not run   n/a
 top 22     top      CTS       -9.6        -21.9        -3.2        6,797      not run    not run   51,268
 top 22     top      GRT       -27.2       -35.8        +20.0       7,337      0          not run   53,140
+slice 16   slice    ECO 4     -68.3       -4,194.4     -4.9        n/a        0          7         n/a
+top 23     top      CTS       -8.3        -83.8        +1.0        6,745      not run    not run   51,198
+top 23     top      GRT       -19.1       -44.0        +19.7       7,199      0          not run   52,745
+top 23     top      routed    -30.4       -753.2       -26.0       7,199      0          0         52,745
+top 23     top      sign-off  -30.4       -739.4       -36.2       7,199      0          not run   52,745
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
