@@ -259,9 +259,63 @@ and then stopped on DRT-1231 at the scan input of
 ``u_seal/g_gather[5].even_word[57]``, a cell that the repair did not touch.
 The stage destroyed that cell's nets and started the route again, as it
 is written to, which costs the whole route so far.
-The second attempt left 6,064 violations after its first pass and
-2,459 after its second, and it was still routing when this record was
-last written.
+The second attempt ran all 36 passes in 45 min (6,064, 2,459, 2,302,
+1,208, then 1,192 from pass 4 to the end), and the stage ended with 1,192
+router violations. Its timing is what the repair aimed at, since the
+untouched wires kept their parasitics, as the following table of the
+stage's own reports on extracted parasitics shows.
+
+==========================  ==================  ==================
+Figure                      Before the stage    After the stage
+==========================  ==================  ==================
+Setup WNS, slow corner      -26.0 ps            -21.1 ps
+Setup TNS                   -817.9 ps           -270.5 ps
+Hold WNS, fast corner       -5.8 ps             -1.6 ps
+Hold TNS                    -8.9 ps             -3.2 ps
+Router violations           0                   1,192
+==========================  ==================  ==================
+
+The router's violations are not at the repair's cells. Of the 1,192,
+1,111 lie on cells that the stage neither added, resized nor moved, 12 on
+new cells, 10 on resized ones and 6 on moved ones, and 53 on no cell.
+Most are M1 and M2 spacing and shorts to VDD_AGG and VSS (872 metal
+spacing, 89 shorts, 318 on M1 and 710 on M2), in pairs at the output pins
+of the gated clock trees' BUFx12 leaf buffers in the append and queue
+units. Those clock nets kept their wires: of the slice's signal and clock
+nets, 45,804 have the same wire before and after the stage and 1,354
+differ, and a sampled leaf net
+(``clknet_2_1__leaf_u_queue/g_row[3].u_odd_gate.gated_clock``) is among
+the unchanged ones. So the router, started in a session of its own on the
+routed database, reads pin connections that its first route left clean as
+violations against the supply rails, and 32 passes did not clear them.
+Why it reads them so was not traced. The
+earlier form of this stage met the same class on top 16, where 348 of 708
+stuck violations were clock wires against the supply rails at cell pins.
+
+The stage's database went through the final stage and GDS, and
+``signoff run --only`` ran the layout groups on it in two runs (not the
+bench, gatesim, rtl and equiv groups). The following table compares it with slice 16 routed, signed off
+the same way without an ECO stage.
+
+==========================================  ==================  ==================
+Sign-off item                               Slice 16 routed     After the stage
+==========================================  ==================  ==================
+Setup WNS, slow corner                      -26.3 ps            -22.6 ps
+Endpoints short of setup                    101                 41 of 17,997
+Hold WNS, fast corner                       -6.4 ps             -1.4 ps, 3 endpoints
+Slew pins over 320 ps, slow corner          62                  20
+Clocks, IR drop, power                      pass                pass
+Static IR drop, VDD_AGG and VSS             0.664%, 0.633%      0.66%, 0.63%
+DRC, routing, LVS                           pass                pass
+==========================================  ==================  ==================
+
+The worst setup path is still a lane port path (``in0_record[78]`` to
+``u_queue/lane0_item[78]``), and the worst hold path another
+(``in1_record[126]``). The drc group passes, but it ran its deck on 72
+of the slice's 360 windows, as it notes, so it does not show that the
+router's 1,192 violations are absent from the layout. They stand as the
+router counts them, and the stage's database is not taken as the slice's
+final one. Its views were not written and no top was built on them.
 
 8. What failed or was not run
 =============================
@@ -270,9 +324,12 @@ last written.
   database was neither signed off nor published as views. The router gave
   a different result from the earlier run of the same inputs at the same
   thread count, so its trajectory cannot be taken as repeatable.
-* The stage of commit af1884a had not finished its route when this record
-  was last written, and its result is given in section 7 only as far as it
-  had come.
+* The stage of commit af1884a ended with 1,192 router violations, most of
+  them at clock buffer pins that it did not touch, whose cause was not
+  traced. Its drc group passed on 72 of 360 windows only. Its database
+  is not the slice's final one, and no views were written from it.
+* The stage of commit af1884a restarts its whole route after a DRT-1231
+  stop, which cost 35 min on slice 16.
 * Top 23 was signed off without an ECO stage, and its drc group was not
   run. The ECO stage has not run on any top since the change of commit
   af1884a.

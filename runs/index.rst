@@ -85,7 +85,11 @@ Top 23 is top 22's placement with the clock tree stage of commit
 0b56733. Its global route row gives the repair's own figures, its routed
 row the final stage's report on the routed database, and its sign-off
 row the sign-off of that database without the ECO stage in ``--only``
-runs, with drc not run. Synthesis counts are in *First synthesis
+runs, with drc not run. Slice 16's ECO 5 rows are the stage of commit
+af1884a on the routed database, the stage's own report and the sign-off
+of its database in ``--only`` runs, both with the router's count in the
+DRC column, which the sign-off deck did not find on the 72 of 360
+windows that it ran. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -185,4 +189,6 @@ top 23     top      CTS       -8.3        -83.8        +1.0        6,745      no
 top 23     top      GRT       -19.1       -44.0        +19.7       7,199      0          not run   52,745
 top 23     top      routed    -30.4       -753.2       -26.0       7,199      0          0         52,745
 top 23     top      sign-off  -30.4       -739.4       -36.2       7,199      0          not run   52,745
+slice 16   slice    ECO 5     -21.1       -270.5       -1.6        n/a        0          1,192     n/a
+slice 16   slice    ECO5 s-o  -22.6       -319.3       -1.4        n/a        0          1,192     n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
