@@ -487,16 +487,28 @@ dict for {name terms} $new_pins {
     odb::dbWire_destroy $wire
   }
   incr changed
-
-  # A clock net routed again takes the default rule
-  # On top 16, 348 of the 708 violations that the router never cleared
-  # were double-spaced clock wires against the supply rails at cell pins.
   if { [$net getSigType] == "CLOCK" } {
     incr changed_clocks
-    $net setNonDefaultRule NULL
   }
 }
 utl::info FLW 961 "$changed nets to route again, $changed_clocks of them clock nets"
+
+# Clock nets on the default rule
+# The router checks a clock net's routed wires against its double-spacing
+# rule, but the pin access vias of the flow's own route sit at the single
+# spacing from the supply rails. On top 16, 348 of the 708 violations that
+# the router never cleared were such vias on clock nets that it routed
+# again, and on slice 16, 824 of 1,192 lay on clock nets that the ECO never
+# touched. Every clock net therefore takes the default rule here, and the
+# wires already drawn keep their double spacing.
+set clock_rules 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr clock_rules
+  }
+}
+utl::info FLW 975 "$clock_rules clock nets taken to the default routing rule"
 
 # Repaired and placed database, for tracing a route that does not converge
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
