@@ -134,11 +134,27 @@ proc eco_repeat_wire { driver load spacing cell } {
   return $placed
 }
 
-# Repeaters on the wires of every path below slack (ps) and on every wire
-# whose load misses the slew limit. The wires are all listed before the
-# first edit, which leaves the timer's paths stale.
-proc eco_repeaters { slack spacing cell } {
+# Wire delay from a driver to one of its loads at the slow corner (ps),
+# the later of the rising and falling edges
+proc eco_wire_delay { driver load } {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set start [get_property $driver arrival_max_$edge]
+    set end [get_property $load arrival_max_$edge]
+    if { [string is double -strict $start] && [string is double -strict $end] } {
+      set delay [expr { max($delay, $end - $start) }]
+    }
+  }
+  return $delay
+}
+
+# Repeaters on the wires of every path below slack (ps) whose wire delay
+# exceeds floor (ps), and on every wire whose load misses the slew limit.
+# The wires are all listed before the first edit, which leaves the timer's
+# paths stale.
+proc eco_repeaters { slack spacing cell floor } {
   set wires {}
+  set fast 0
   foreach path_end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 200] {
     set pins [[$path_end path] pins]
     for { set index 0 } { $index < [llength $pins] - 1 } { incr index } {
@@ -147,11 +163,17 @@ proc eco_repeaters { slack spacing cell } {
       if { [sta::is_clock $driver] } {
         break
       }
-      if { [sta::pin_direction $load] == "input" || [$load is_top_level_port] } {
-        lappend wires [list $driver $load]
+      if { [sta::pin_direction $load] != "input" && ![$load is_top_level_port] } {
+        continue
       }
+      if { $floor > 0 && [eco_wire_delay $driver $load] <= $floor } {
+        incr fast
+        continue
+      }
+      lappend wires [list $driver $load]
     }
   }
+  utl::info FLW 976 "$fast wires of failing paths within $floor ps of wire delay take no repeater"
 
   # Slew violators, read from the checker's report
   with_output_to_variable report { report_check_types -max_slew -violators }
@@ -404,7 +426,18 @@ if { [env_var_exists_and_non_empty OAB_ECO_HOLD_MARGIN] } {
 # worth making. The long wires of the paths that miss setup on extracted
 # parasitics, and of slew violators, get repeaters by distance first, which
 # the repair then sizes.
-eco_repeaters 0 40 BUFx6f_ASAP7_75t_L
+# A level may set a floor of wire delay below which a wire of a failing
+# path takes no repeater. The top's long wires already carry the repair
+# buffers of its global route stage, about 30 ps a stage with a few ps of
+# wire between them, and on top 23 the repeaters by distance alone put up
+# to 14 more BUFx6f stages on one egress FIFO path and took the stage's
+# setup from -30.4 ps to -176.9 ps before its repair began. A repeater
+# pays only where the wire delay is more than about twice its own.
+set repeater_floor 0
+if { [env_var_exists_and_non_empty OAB_ECO_REPEATER_FLOOR] } {
+  set repeater_floor $::env(OAB_ECO_REPEATER_FLOOR)
+}
+eco_repeaters 0 40 BUFx6f_ASAP7_75t_L $repeater_floor
 
 # Far clock sinks
 # On top 18 two repeaters 80 um south of the pclk APB registers at the

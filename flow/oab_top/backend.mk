@@ -16,12 +16,17 @@ TOP_BACKEND_CORES := 8
 # The ECO runs on eight threads, pinned like the stages above.
 TOP_ECO_CORES := 8
 
+# ECO repeater floor in ps
+# A wire of a failing path takes repeaters only where its wire delay at
+# the slow corner exceeds twice a BUFx6f stage (about 30 ps).
+TOP_ECO_REPEATER_FLOOR := 60
+
 TOP_CTS_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/oab_top/cts.tcl flow/oab_top/cts_repair.tcl \
                   flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_figures.tcl flow/oab_top/trunk.tcl \
                   flow/oab_top/root_delay.tcl $(SLICE_CLOCK_FILES)
 TOP_GRT_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/oab_top/route.tcl
 TOP_ROUTE_INPUTS := $(TOP_LAYOUT_SETTINGS)
-TOP_ECO_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/eco.tcl flow/oab_top/route.tcl \
+TOP_ECO_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/eco.tcl flow/oab_top/route.tcl flow/oab_top/backend.mk \
                   constraints/oab_top_func.sdc
 TOP_FINAL_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/oab_top/final_rc.tcl flow/final_timing.tcl
 TOP_GDS_INPUTS := $(TOP_FINAL_INPUTS) $(SLICE_VIEWS)/oab_slice.gds
@@ -81,6 +86,7 @@ $(TOP)/routed.odb: $(TOP_RESULTS)/5_route.odb
 # Timing and slew ECO on the routed top's extracted parasitics
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.stamp
 	$(call orfs,oab_top) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	  OAB_ECO_REPEATER_FLOOR=$(TOP_ECO_REPEATER_FLOOR) \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 
 $(TOP)/eco.odb: $(TOP_RESULTS)/5_4_eco.odb
