@@ -134,18 +134,31 @@ proc eco_repeat_wire { driver load spacing cell } {
   return $placed
 }
 
-# Wire delay from a driver to one of its loads at the slow corner (ps),
-# the later of the rising and falling edges
-proc eco_wire_delay { driver load } {
-  set delay 0.0
-  foreach edge {rise fall} {
-    set start [get_property $driver arrival_max_$edge]
-    set end [get_property $load arrival_max_$edge]
-    if { [string is double -strict $start] && [string is double -strict $end] } {
-      set delay [expr { max($delay, $end - $start) }]
+# Wire delay at each load pin of the failing paths (ps)
+# A path report lists each input pin with the delay of the wire that
+# reaches it. The timer's arrival properties read in a Tcl loop aborted
+# the session on top 23, so the delays are read from the report. The
+# report drops the escapes of bus indices that the timer's pin names
+# carry, so neither keeps them.
+proc eco_wire_delays { slack } {
+  # The body runs in the scope of with_output_to_variable, which also
+  # hides its errors, so the command is built with the slack in it.
+  with_output_to_variable report [list report_checks -path_delay max -slack_max $slack \
+    -group_path_count 200 -fields {input_pins} -digits 1]
+  set delays {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\(} $line -> delay name] } {
+      continue
+    }
+    set name [string map {\\ ""} $name]
+    if { ![dict exists $delays $name] || [dict get $delays $name] < $delay } {
+      dict set delays $name $delay
     }
   }
-  return $delay
+  if { [dict size $delays] == 0 } {
+    utl::error FLW 979 "eco_wire_delays: no input pin read from the path report"
+  }
+  return $delays
 }
 
 # Repeaters on the wires of every path below slack (ps) whose wire delay
@@ -155,6 +168,9 @@ proc eco_wire_delay { driver load } {
 proc eco_repeaters { slack spacing cell floor } {
   set wires {}
   set fast 0
+  if { $floor > 0 } {
+    set delays [eco_wire_delays $slack]
+  }
   foreach path_end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 200] {
     set pins [[$path_end path] pins]
     for { set index 0 } { $index < [llength $pins] - 1 } { incr index } {
@@ -166,9 +182,15 @@ proc eco_repeaters { slack spacing cell floor } {
       if { [sta::pin_direction $load] != "input" && ![$load is_top_level_port] } {
         continue
       }
-      if { $floor > 0 && [eco_wire_delay $driver $load] <= $floor } {
-        incr fast
-        continue
+      if { $floor > 0 } {
+        set name [string map {\\ ""} [get_full_name $load]]
+        if { ![dict exists $delays $name] } {
+          utl::error FLW 977 "eco_repeaters: no wire delay for $name in the path report"
+        }
+        if { [dict get $delays $name] <= $floor } {
+          incr fast
+          continue
+        }
       }
       lappend wires [list $driver $load]
     }
@@ -567,21 +589,78 @@ if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 }
 
+# Nets named at the router's markers
+proc eco_marker_nets { report } {
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $report r]
+  while { [gets $channel line] >= 0 } {
+    if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source $sources {
+      if { ![regexp {^net:(.+)$} $source -> name] } {
+        continue
+      }
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if { $net == "NULL" } {
+        close $channel
+        utl::error FLW 942 "eco_marker_nets: no net $name in the database"
+      }
+      if { ![$net isSpecial] && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 } {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
 # The router can stop on DRT-1231 at a pin of a net whose wires were
 # destroyed, on a cell that the ECO never touched, when none of the pin's
 # access points falls inside the routing window that holds the pin. After
 # each stop that cell's nets lose their wires too, and the route runs
 # again. The error carries only the message number, so the router's
 # output is kept to find the pin.
+# The router also leaves the wires that it reads from the database where
+# they are. On slice 16, with the clock nets on the default rule, its
+# route came to 325 violations at its third pass and kept them to its
+# 36th, and every one lay between a net that it routed and a net that it
+# kept, in the crowded append logic by the pin edge. After a route that
+# ends with violations, every net at a marker loses its wires, and the
+# route runs again, up to a number of rounds.
 set attempt 1
 set attempts 5
+set round 1
+set rounds 3
+if { [env_var_exists_and_non_empty OAB_ECO_ROUTE_ROUNDS] } {
+  set rounds $::env(OAB_ECO_ROUTE_ROUNDS)
+}
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 while { 1 } {
   utl::teeStringBegin
-  set failed [catch { log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  set failed [catch { log_cmd detailed_route -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log {*}$route_args -verbose 1 } message]
   set output [utl::teeStringEnd]
   if { !$failed } {
-    break
+    set violations [drt::detailed_route_num_drvs]
+    if { $violations == 0 || $round >= $rounds } {
+      break
+    }
+    set nets [eco_marker_nets $drc_report]
+    file copy -force $drc_report $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
+    utl::warn FLW 943 "detailed route round $round ended with $violations violations,\
+      [llength $nets] nets at the markers are routed again"
+    foreach net $nets {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr round
+    continue
   }
   if { $attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
     error $message
@@ -603,7 +682,7 @@ while { 1 } {
   }
   incr attempt
 }
-set violations [drt::detailed_route_num_drvs]
+utl::info FLW 944 "detailed route ended after $round rounds and [expr { $attempt - 1 }] restarts"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {
   error "Design has unrouted nets."
