@@ -590,8 +590,14 @@ if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
 }
 
 # Nets named at the router's markers
+# The report drops the escapes of bus indices that the database's net
+# names carry, so nets are matched with the escapes taken out of both.
 proc eco_marker_nets { report } {
   set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    dict set names [string map {\\ ""} [$net getName]] $net
+  }
   set nets {}
   set channel [open $report r]
   while { [gets $channel line] >= 0 } {
@@ -602,14 +608,12 @@ proc eco_marker_nets { report } {
       if { ![regexp {^net:(.+)$} $source -> name] } {
         continue
       }
-      set net [$block findNet $name]
-      if { $net == "NULL" } {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if { $net == "NULL" } {
+      set key [string map {\\ ""} $name]
+      if { ![dict exists $names $key] } {
         close $channel
         utl::error FLW 942 "eco_marker_nets: no net $name in the database"
       }
+      set net [dict get $names $key]
       if { ![$net isSpecial] && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 } {
         lappend nets $net
       }
