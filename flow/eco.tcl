@@ -592,15 +592,62 @@ if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
 # Nets named at the router's markers
 # The report drops the escapes of bus indices that the database's net
 # names carry, so nets are matched with the escapes taken out of both.
-proc eco_marker_nets { report } {
+# With a reach (um) above zero, the signal nets of every standard cell
+# within that reach of a marker's box come too.
+proc eco_marker_nets { report reach } {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set names {}
   foreach net [$block getNets] {
     dict set names [string map {\\ ""} [$net getName]] $net
   }
+
+  # Standard cells in bins of 10 um
+  set bin [expr { 10 * $dbu }]
+  set cells {}
+  if { $reach > 0 } {
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set box [$inst getBBox]
+      for { set x [expr { [$box xMin] / $bin }] } { $x <= [$box xMax] / $bin } { incr x } {
+        for { set y [expr { [$box yMin] / $bin }] } { $y <= [$box yMax] / $bin } { incr y } {
+          dict lappend cells "$x $y" $inst
+        }
+      }
+    }
+  }
+
   set nets {}
   set channel [open $report r]
   while { [gets $channel line] >= 0 } {
+    if { $reach > 0 && [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      set left [expr { round(($x0 - $reach) * $dbu) }]
+      set bottom [expr { round(($y0 - $reach) * $dbu) }]
+      set right [expr { round(($x1 + $reach) * $dbu) }]
+      set top [expr { round(($y1 + $reach) * $dbu) }]
+      for { set x [expr { $left / $bin }] } { $x <= $right / $bin } { incr x } {
+        for { set y [expr { $bottom / $bin }] } { $y <= $top / $bin } { incr y } {
+          if { ![dict exists $cells "$x $y"] } {
+            continue
+          }
+          foreach inst [dict get $cells "$x $y"] {
+            set box [$inst getBBox]
+            if { [$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top } {
+              continue
+            }
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" } {
+                lappend nets $net
+              }
+            }
+          }
+        }
+      }
+      continue
+    }
     if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
       continue
     }
@@ -635,7 +682,12 @@ proc eco_marker_nets { report } {
 # 36th, and every one lay between a net that it routed and a net that it
 # kept, in the crowded append logic by the pin edge. After a route that
 # ends with violations, every net at a marker loses its wires, and the
-# route runs again, up to a number of rounds.
+# route runs again, up to a number of rounds. Routed again with only the
+# nets at its markers, slice 16 came back to the same 339 violations in
+# each round, so the signal nets of the cells around each marker come
+# too, within 1 um after the first route and 1 um further after each
+# round. Within 1 um of those 339 markers lie the cells of 3,878 nets.
+set round_reach 1
 set attempt 1
 set attempts 5
 set round 1
@@ -654,7 +706,7 @@ while { 1 } {
     if { $violations == 0 || $round >= $rounds } {
       break
     }
-    set nets [eco_marker_nets $drc_report]
+    set nets [eco_marker_nets $drc_report [expr { $round * $round_reach }]]
     file copy -force $drc_report $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
     utl::warn FLW 943 "detailed route round $round ended with $violations violations,\
       [llength $nets] nets at the markers are routed again"
