@@ -556,14 +556,37 @@ utl::info FLW 961 "$changed nets to route again, $changed_clocks of them clock n
 # again, and on slice 16, 824 of 1,192 lay on clock nets that the ECO never
 # touched. Every clock net therefore takes the default rule here, and the
 # wires already drawn keep their double spacing.
+# A level that routes the whole level again keeps the rule, since its
+# router then draws every clock wire afresh.
+set whole_route [env_var_equals OAB_ECO_WHOLE_ROUTE 1]
 set clock_rules 0
 foreach net [$block getNets] {
-  if { [$net getSigType] == "CLOCK" && [$net getNonDefaultRule] != "NULL" } {
+  if { !$whole_route && [$net getSigType] == "CLOCK" && [$net getNonDefaultRule] != "NULL" } {
     $net setNonDefaultRule NULL
     incr clock_rules
   }
 }
 utl::info FLW 975 "$clock_rules clock nets taken to the default routing rule"
+
+# Whole level from its guides
+# On slice 16 the route of the changed nets alone settled at 316
+# violations in the append logic by the pin edge, at the same places
+# however many of their neighbours were routed again, while the level's
+# first route cleared that area in eight passes. A level may therefore
+# route every net again. The guides of the unchanged nets stay those of
+# the level's global route stage, and the changed nets have theirs from
+# the incremental global route above, so each net keeps its topology and
+# layers.
+if { $whole_route } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 947 "whole route: the wires of $destroyed more nets are destroyed"
+}
 
 # Repaired and placed database, for tracing a route that does not converge
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

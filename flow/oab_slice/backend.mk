@@ -27,6 +27,13 @@ SLICE_ECO_HOLD_MARGIN := 5
 # 72 min with no change, up to 29 min each on the last tile.
 SLICE_ECO_ROUTE_PASSES := 36
 
+# ECO route of the whole slice
+# The slice's route of the changed nets alone settled at 316 violations
+# by the pin edge, so the slice routes every net again from its guides,
+# and takes no rounds after it.
+SLICE_ECO_WHOLE_ROUTE := 1
+SLICE_ECO_ROUTE_ROUNDS := 1
+
 SLICE_HANDOFF_FILES := oab_slice.lef oab_slice_slow.lib oab_slice_typ.lib \
                   oab_slice_fast.lib oab_slice.v oab_slice.spef oab_slice.gds \
                   oab_slice_clock_slow.txt oab_slice_clock_typ.txt oab_slice_clock_fast.txt
@@ -91,7 +98,8 @@ $(SLICE)/routed.odb: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.stamp
 	$(call orfs,oab_slice) NUM_CORES=$(SLICE_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
 	  OAB_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) OAB_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	  DETAILED_ROUTE_END_ITERATION=$(SLICE_ECO_ROUTE_PASSES) RUN_LOG_NAME_STEM=5_4_eco run
+	  DETAILED_ROUTE_END_ITERATION=$(SLICE_ECO_ROUTE_PASSES) OAB_ECO_WHOLE_ROUTE=$(SLICE_ECO_WHOLE_ROUTE) \
+	  OAB_ECO_ROUTE_ROUNDS=$(SLICE_ECO_ROUTE_ROUNDS) RUN_LOG_NAME_STEM=5_4_eco run
 
 $(SLICE)/eco.odb: $(SLICE_RESULTS)/5_4_eco.odb
 	cp $< $@
