@@ -89,7 +89,17 @@ runs, with drc not run. Slice 16's ECO 5 rows are the stage of commit
 af1884a on the routed database, the stage's own report and the sign-off
 of its database in ``--only`` runs, both with the router's count in the
 DRC column, which the sign-off deck did not find on the 72 of 360
-windows that it ran. Synthesis counts are in *First synthesis
+windows that it ran. Slice 16's ECO 6 and ECO 8 rows and top 24 are in
+*ECO route rounds and top 24*. ECO 6 is the stage with every clock net
+on the default routing rule (commit f0e27af), and ECO 8 the stage with
+route rounds over the nets around the markers (commit 4848487). Their
+rows are the stage's own reports with the router's count, and the ECO 8
+sign-off row is the sign-off of its database in ``--only`` runs. Top 24
+is top 23's routed database through the stage of commit 4848487 on
+slice 16 ECO 8's views. Its ECO row is the stage's own report, and its
+sign-off row the sign-off of its database in ``--only`` runs, with the
+drc group's count in the DRC column, the 225 markers on the slice memory
+rails of the ``tool:`` row. Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -191,4 +201,9 @@ top 23     top      routed    -30.4       -753.2       -26.0       7,199      0 
 top 23     top      sign-off  -30.4       -739.4       -36.2       7,199      0          not run   52,745
 slice 16   slice    ECO 5     -21.1       -270.5       -1.6        n/a        0          1,192     n/a
 slice 16   slice    ECO5 s-o  -22.6       -319.3       -1.4        n/a        0          1,192     n/a
+slice 16   slice    ECO 6     -19.2       -233.9       -3.4        n/a        0          325       n/a
+slice 16   slice    ECO 8     -19.8       -171.9       -7.3        n/a        0          316       n/a
+slice 16   slice    ECO8 s-o  -19.8       -205.4       -6.4        n/a        0          316       n/a
+top 24     top      ECO       +0.7        0.0          -39.1       n/a        0          0         n/a
+top 24     top      sign-off  +0.7        0.0          -37.1       n/a        0          225       n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
