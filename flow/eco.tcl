@@ -134,11 +134,43 @@ proc eco_repeat_wire { driver load spacing cell } {
   return $placed
 }
 
-# Repeaters on the wires of every path below slack (ps) and on every wire
-# whose load misses the slew limit. The wires are all listed before the
-# first edit, which leaves the timer's paths stale.
-proc eco_repeaters { slack spacing cell } {
+# Wire delay at each load pin of the failing paths (ps)
+# A path report lists each input pin with the delay of the wire that
+# reaches it. The timer's arrival properties read in a Tcl loop aborted
+# the session on top 23, so the delays are read from the report. The
+# report drops the escapes of bus indices that the timer's pin names
+# carry, so neither keeps them.
+proc eco_wire_delays { slack } {
+  # The body runs in the scope of with_output_to_variable, which also
+  # hides its errors, so the command is built with the slack in it.
+  with_output_to_variable report [list report_checks -path_delay max -slack_max $slack \
+    -group_path_count 200 -fields {input_pins} -digits 1]
+  set delays {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\(} $line -> delay name] } {
+      continue
+    }
+    set name [string map {\\ ""} $name]
+    if { ![dict exists $delays $name] || [dict get $delays $name] < $delay } {
+      dict set delays $name $delay
+    }
+  }
+  if { [dict size $delays] == 0 } {
+    utl::error FLW 979 "eco_wire_delays: no input pin read from the path report"
+  }
+  return $delays
+}
+
+# Repeaters on the wires of every path below slack (ps) whose wire delay
+# exceeds floor (ps), and on every wire whose load misses the slew limit.
+# The wires are all listed before the first edit, which leaves the timer's
+# paths stale.
+proc eco_repeaters { slack spacing cell floor } {
   set wires {}
+  set fast 0
+  if { $floor > 0 } {
+    set delays [eco_wire_delays $slack]
+  }
   foreach path_end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 200] {
     set pins [[$path_end path] pins]
     for { set index 0 } { $index < [llength $pins] - 1 } { incr index } {
@@ -147,11 +179,23 @@ proc eco_repeaters { slack spacing cell } {
       if { [sta::is_clock $driver] } {
         break
       }
-      if { [sta::pin_direction $load] == "input" || [$load is_top_level_port] } {
-        lappend wires [list $driver $load]
+      if { [sta::pin_direction $load] != "input" && ![$load is_top_level_port] } {
+        continue
       }
+      if { $floor > 0 } {
+        set name [string map {\\ ""} [get_full_name $load]]
+        if { ![dict exists $delays $name] } {
+          utl::error FLW 977 "eco_repeaters: no wire delay for $name in the path report"
+        }
+        if { [dict get $delays $name] <= $floor } {
+          incr fast
+          continue
+        }
+      }
+      lappend wires [list $driver $load]
     }
   }
+  utl::info FLW 976 "$fast wires of failing paths within $floor ps of wire delay take no repeater"
 
   # Slew violators, read from the checker's report
   with_output_to_variable report { report_check_types -max_slew -violators }
@@ -404,7 +448,18 @@ if { [env_var_exists_and_non_empty OAB_ECO_HOLD_MARGIN] } {
 # worth making. The long wires of the paths that miss setup on extracted
 # parasitics, and of slew violators, get repeaters by distance first, which
 # the repair then sizes.
-eco_repeaters 0 40 BUFx6f_ASAP7_75t_L
+# A level may set a floor of wire delay below which a wire of a failing
+# path takes no repeater. The top's long wires already carry the repair
+# buffers of its global route stage, about 30 ps a stage with a few ps of
+# wire between them, and on top 23 the repeaters by distance alone put up
+# to 14 more BUFx6f stages on one egress FIFO path and took the stage's
+# setup from -30.4 ps to -176.9 ps before its repair began. A repeater
+# pays only where the wire delay is more than about twice its own.
+set repeater_floor 0
+if { [env_var_exists_and_non_empty OAB_ECO_REPEATER_FLOOR] } {
+  set repeater_floor $::env(OAB_ECO_REPEATER_FLOOR)
+}
+eco_repeaters 0 40 BUFx6f_ASAP7_75t_L $repeater_floor
 
 # Far clock sinks
 # On top 18 two repeaters 80 um south of the pclk APB registers at the
@@ -487,16 +542,28 @@ dict for {name terms} $new_pins {
     odb::dbWire_destroy $wire
   }
   incr changed
-
-  # A clock net routed again takes the default rule
-  # On top 16, 348 of the 708 violations that the router never cleared
-  # were double-spaced clock wires against the supply rails at cell pins.
   if { [$net getSigType] == "CLOCK" } {
     incr changed_clocks
-    $net setNonDefaultRule NULL
   }
 }
 utl::info FLW 961 "$changed nets to route again, $changed_clocks of them clock nets"
+
+# Clock nets on the default rule
+# The router checks a clock net's routed wires against its double-spacing
+# rule, but the pin access vias of the flow's own route sit at the single
+# spacing from the supply rails. On top 16, 348 of the 708 violations that
+# the router never cleared were such vias on clock nets that it routed
+# again, and on slice 16, 824 of 1,192 lay on clock nets that the ECO never
+# touched. Every clock net therefore takes the default rule here, and the
+# wires already drawn keep their double spacing.
+set clock_rules 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr clock_rules
+  }
+}
+utl::info FLW 975 "$clock_rules clock nets taken to the default routing rule"
 
 # Repaired and placed database, for tracing a route that does not converge
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
@@ -522,21 +589,134 @@ if { ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 }
 
+# Nets named at the router's markers
+# The report drops the escapes of bus indices that the database's net
+# names carry, so nets are matched with the escapes taken out of both.
+# With a reach (um) above zero, the signal nets of every standard cell
+# within that reach of a marker's box come too.
+proc eco_marker_nets { report reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  foreach net [$block getNets] {
+    dict set names [string map {\\ ""} [$net getName]] $net
+  }
+
+  # Standard cells in bins of 10 um
+  set bin [expr { 10 * $dbu }]
+  set cells {}
+  if { $reach > 0 } {
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set box [$inst getBBox]
+      for { set x [expr { [$box xMin] / $bin }] } { $x <= [$box xMax] / $bin } { incr x } {
+        for { set y [expr { [$box yMin] / $bin }] } { $y <= [$box yMax] / $bin } { incr y } {
+          dict lappend cells "$x $y" $inst
+        }
+      }
+    }
+  }
+
+  set nets {}
+  set channel [open $report r]
+  while { [gets $channel line] >= 0 } {
+    if { $reach > 0 && [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      set left [expr { round(($x0 - $reach) * $dbu) }]
+      set bottom [expr { round(($y0 - $reach) * $dbu) }]
+      set right [expr { round(($x1 + $reach) * $dbu) }]
+      set top [expr { round(($y1 + $reach) * $dbu) }]
+      for { set x [expr { $left / $bin }] } { $x <= $right / $bin } { incr x } {
+        for { set y [expr { $bottom / $bin }] } { $y <= $top / $bin } { incr y } {
+          if { ![dict exists $cells "$x $y"] } {
+            continue
+          }
+          foreach inst [dict get $cells "$x $y"] {
+            set box [$inst getBBox]
+            if { [$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top } {
+              continue
+            }
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" } {
+                lappend nets $net
+              }
+            }
+          }
+        }
+      }
+      continue
+    }
+    if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source $sources {
+      if { ![regexp {^net:(.+)$} $source -> name] } {
+        continue
+      }
+      set key [string map {\\ ""} $name]
+      if { ![dict exists $names $key] } {
+        close $channel
+        utl::error FLW 942 "eco_marker_nets: no net $name in the database"
+      }
+      set net [dict get $names $key]
+      if { ![$net isSpecial] && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 } {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
 # The router can stop on DRT-1231 at a pin of a net whose wires were
 # destroyed, on a cell that the ECO never touched, when none of the pin's
 # access points falls inside the routing window that holds the pin. After
 # each stop that cell's nets lose their wires too, and the route runs
 # again. The error carries only the message number, so the router's
 # output is kept to find the pin.
+# The router also leaves the wires that it reads from the database where
+# they are. On slice 16, with the clock nets on the default rule, its
+# route came to 325 violations at its third pass and kept them to its
+# 36th, and every one lay between a net that it routed and a net that it
+# kept, in the crowded append logic by the pin edge. After a route that
+# ends with violations, every net at a marker loses its wires, and the
+# route runs again, up to a number of rounds. Routed again with only the
+# nets at its markers, slice 16 came back to the same 339 violations in
+# each round, so the signal nets of the cells around each marker come
+# too, within 1 um after the first route and 1 um further after each
+# round. Within 1 um of those 339 markers lie the cells of 3,878 nets.
+set round_reach 1
 set attempt 1
 set attempts 5
+set round 1
+set rounds 3
+if { [env_var_exists_and_non_empty OAB_ECO_ROUTE_ROUNDS] } {
+  set rounds $::env(OAB_ECO_ROUTE_ROUNDS)
+}
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 while { 1 } {
   utl::teeStringBegin
-  set failed [catch { log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  set failed [catch { log_cmd detailed_route -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log {*}$route_args -verbose 1 } message]
   set output [utl::teeStringEnd]
   if { !$failed } {
-    break
+    set violations [drt::detailed_route_num_drvs]
+    if { $violations == 0 || $round >= $rounds } {
+      break
+    }
+    set nets [eco_marker_nets $drc_report [expr { $round * $round_reach }]]
+    file copy -force $drc_report $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
+    utl::warn FLW 943 "detailed route round $round ended with $violations violations,\
+      [llength $nets] nets at the markers are routed again"
+    foreach net $nets {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr round
+    continue
   }
   if { $attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name] } {
     error $message
@@ -558,7 +738,7 @@ while { 1 } {
   }
   incr attempt
 }
-set violations [drt::detailed_route_num_drvs]
+utl::info FLW 944 "detailed route ended after $round rounds and [expr { $attempt - 1 }] restarts"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {
   error "Design has unrouted nets."
