@@ -68,3 +68,25 @@ black-box-markers:
 	$(PYTHON_EXE) scripts/black_box_markers.py --gds $(TOP)/final.gds \
 	  --markers $(BUILD)/signoff/oab_top/drc/violations.txt --rule M4.W.3 --layer M4 \
 	  --lef $(BLACK_BOX_LEFS) | tee $(CHECKS)/black_box_markers.log
+
+.PHONY: ir-maps
+
+# Static drop maps of each rail from the last sign-off run of each level
+# Each map bins the sign-off voltages of the supply terminals by 2 um at
+# the top and 1 um in the slice, from no drop in blue to the rail's worst
+# in red, and the log names the worst terminal. The kit's supply is 0.7 V.
+IR_NOMINAL := 0.7
+ir-maps:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/ir_maps.log
+	for rail in VDD VSS; do \
+	  $(PYTHON_EXE) scripts/ir_map.py --voltages $(BUILD)/signoff/oab_top/ir/$$rail.voltage.csv \
+	    --nominal $(IR_NOMINAL) $$( [ $$rail = VSS ] && echo --ground ) --bin 2 \
+	    --png $(CHECKS)/ir_oab_top_$$rail.png >> $(CHECKS)/ir_maps.log || exit 1; \
+	done
+	for rail in VDD_AGG VSS; do \
+	  $(PYTHON_EXE) scripts/ir_map.py --voltages $(BUILD)/signoff/oab_slice/ir/$$rail.voltage.csv \
+	    --nominal $(IR_NOMINAL) $$( [ $$rail = VSS ] && echo --ground ) --bin 1 \
+	    --png $(CHECKS)/ir_oab_slice_$$rail.png >> $(CHECKS)/ir_maps.log || exit 1; \
+	done
+	cat $(CHECKS)/ir_maps.log

@@ -260,11 +260,55 @@ hold path is still the retime flop of ``scan_in[10]``, with one hold
 buffer of the clock tree stage, and the stage did not add one. Its hold
 repair closed at +10.0 ps on its own estimates, and its check for misses
 that the repair left found none, so the stage read that path as passing
-before the route and 39.1 ps short after it. Which of the path's nets
-changed between the two readings was not traced. The worst slew pin is a
+before the route and 39.1 ps short after it. Read in a fresh session
+in the same way (extracted parasitics of the kept nets, then the SDC,
+then the incremental global route), the database that the stage wrote
+before its route already misses hold on that path by 20.4 ps at the fast
+corner, with the same cells and clock arrivals as the routed one. So the
+miss predates the route, and the stage's own hold view differs from a
+fresh reading of its database. Why it does was not traced. Top 18's ECO
+stage reported the same kind of endpoint (``scan_in[9]``) mended with no
+new buffer on its path. The worst slew pin is a
 hold buffer's input (``hold22546/A``, 425.1 ps), and the port register
 skew is the egress data registers' as on top 23 (``egr_data[75]``), which
 the stage does not address.
+
+The drop maps of each rail below come from ``make ir-maps``
+(``scripts/ir_map.py``) on the voltages of the two sign-off runs, binned
+by 2 um at the top and 1 um in the slice. Both levels pass their limits,
+so no fix was made. The hot spots are given in the following table.
+
+================  ==================  ===========================================  ===============
+Level             Rail and drop       Worst terminal                               Place (um)
+================  ==================  ===========================================  ===============
+Top 24            VDD, 7.40 mV        SRAM ``u_egress/u_sequence.g_macro[3]``      (422.32, 103.99)
+                  (1.06%)
+Top 24            VSS, 11.12 mV       SRAM ``u_egress/u_fifo/u_header``            (445.36, 156.48)
+                  (1.59%)
+Slice 16 ECO 8    VDD_AGG, 4.65 mV    ``clkbuf_leaf_6_clk_root``                   (129.92, 126.63)
+                  (0.66%)
+Slice 16 ECO 8    VSS, 4.43 mV        register file ``u_sweep/g_bank[0]``          (25.56, 44.16)
+                  (0.63%)
+================  ==================  ===========================================  ===============
+
+The top's hot spots lie among the egress column's SRAMs at the east
+edge, where the VSS drop comes within 0.01% of the 1.6% limit.
+
+.. image:: ../doc/images/oab_top_24_ir_VDD.png
+   :width: 300
+   :alt: Top 24 VDD static drop, 0 to 7.40 mV
+
+.. image:: ../doc/images/oab_top_24_ir_VSS.png
+   :width: 300
+   :alt: Top 24 VSS static rise, 0 to 11.12 mV
+
+.. image:: ../doc/images/oab_slice_16_eco8_ir_VDD_AGG.png
+   :width: 260
+   :alt: Slice 16 ECO 8 VDD_AGG static drop, 0 to 4.65 mV
+
+.. image:: ../doc/images/oab_slice_16_eco8_ir_VSS.png
+   :width: 260
+   :alt: Slice 16 ECO 8 VSS static rise, 0 to 4.43 mV
 
 The drc group ran alone on top 24 in 1,428 s and reports the same 225
 markers of rule M4.W.3 as on tops 16, 18 and 23, and ``make
@@ -310,8 +354,8 @@ the worst hold path is the retime flop of ``scan_in[10]`` at the top.
 * Slice 16 ECO 6 and ECO 7 were not signed off. ECO 7 was stopped in its
   third round and wrote no database.
 * Top 24 misses hold at the retime flop of ``scan_in[10]``, which the
-  stage read as passing on its own estimates. The cause of the 49 ps
-  between its reading and the routed one was not traced.
+  stage read as passing, while a fresh reading of its placed database
+  finds -20.4 ps at the fast corner. The cause was not traced.
 * Top 24 is built on the views of slice 16 ECO 8, whose route is not
   clean, and from top 23's routed database, so its clock tree and global
   route are top 23's.
