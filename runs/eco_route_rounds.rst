@@ -12,7 +12,8 @@ the cause of those violations and the two changes that followed, the
 clock nets on the default routing rule and the route rounds over the
 nets at the markers. It also covers the stage's first run on a top since
 commit af1884a, where its repeaters by distance made the top worse, and
-the floor of wire delay that mends it. Every run here used a scratch copy
+the floor of wire delay that mends it, and the slice's ECO stage that
+routes every net again from its guides. Every run here used a scratch copy
 of the build folder. The slice runs start from slice 16's routed
 database and the top runs from top 23's.
 
@@ -338,19 +339,66 @@ The worst setup path is the slice's own worst, in ``u_slice1``
 (``u_queue/lane1_item[134]`` to ``u_append/first_slot_select[7]``), and
 the worst hold path is the retime flop of ``scan_in[10]`` at the top.
 
-6. What failed or was not run
+6. Slice 16 ECO 9: every net routed again from its guides
+=========================================================
+
+The stage on branch ``eco-whole-route`` destroys the wires of every net
+once the repair is placed and routes the whole level from the guides
+that the database holds (``OAB_ECO_WHOLE_ROUTE``). The unchanged nets
+keep the guides of the slice's global route stage, and the changed nets
+have theirs from the stage's incremental global route, so every net
+keeps its topology and layers. The clock nets keep their rule, since
+their wires are drawn afresh, and the slice takes no rounds after it.
+This is the way that the tool's closing notes give for a routed block.
+
+The repair was the same as in ECO 6 to 8 (172 new or resized cells).
+The route took 61 min 31 s at 23.4 GB, with 20,395, 4,064, 3,237, 165
+and 0 violations in its five passes, against 20,175, 4,139, 3,331, 193,
+12, 1, 1 and 0 in the level's first route. It had no DRT-1231 stop,
+since no pin lay next to a cut wire. The whole stage took 67 min. The
+following table compares its own report on extracted parasitics and its
+sign-off with those of ECO 6 and ECO 8 and of slice 16 routed.
+
+==========================================  ==============  ==============  ==============  ==============
+Figure                                      Slice 16        ECO 6           ECO 8           ECO 9
+==========================================  ==============  ==============  ==============  ==============
+Router violations                           0               325             316             0
+Stage report, setup WNS                     -26.0 ps        -19.2 ps        -19.8 ps        -20.6 ps
+Stage report, setup TNS                     -817.9 ps       -233.9 ps       -171.9 ps       -258.8 ps
+Stage report, hold WNS                      -5.8 ps         -3.4 ps         -7.3 ps         -2.3 ps
+Stage report, hold TNS                      -8.9 ps         -30.9 ps        -280.3 ps       -3.2 ps
+Sign-off setup WNS, slow corner             -26.3 ps        not run         -19.8 ps        -21.6 ps
+Sign-off setup endpoints short              101             not run         23              41
+Sign-off hold WNS, fast corner              -6.4 ps         not run         -6.4 ps         -2.5 ps
+Sign-off hold endpoints short               n/a             not run         77              2
+Slew pins over 320 ps, slow corner          62              not run         17              24
+==========================================  ==============  ==============  ==============  ==============
+
+Slack moved by less than the tool's notes saw (7 ps), and the router's
+count is zero. Clocks, IR drop (VDD_AGG 0.66%, VSS 0.63%), power, LVS,
+routing, gate-level simulation (24 of 24) and drc pass, the last on 72
+of the slice's 360 windows. The worst setup and hold paths are again
+lane port paths (``in0_record[78]`` to ``u_queue/lane0_item[78]`` and
+``in1_record[126]``), which carry the hold buffers that the slice's
+minimum input delay of -32.3 ps asks for. ECO 9 is the first database of
+the stage with a clean route, and so the slice's best. Its views were not
+written, and no top was built on it in this session.
+
+7. What failed or was not run
 =============================
 
-* The slice's ECO route ends with 316 violations that rounds over the
-  nets around them do not clear (slice 16 ECO 8). The cause of the fixed
-  spots was not traced, and the slice's clean database is still slice 16
-  routed without the stage. The route of the whole level from its
-  guides has not been tried.
+* The route of the changed nets alone ends with 316 violations that
+  rounds over the nets around them do not clear (slice 16 ECO 8). Why
+  those spots stay fixed was not traced. The slice now routes every net
+  again instead (ECO 9), and the rounds stay in the stage for a level
+  that routes its changed nets alone, such as the top.
 * The rounds moved the wires of 6,537 nets on slice 16 and took its hold
-  TNS from -30.9 ps to -280.3 ps. They stay in the stage until the next
-  attempt replaces them.
-* The stage still restarts its route once on DRT-1231 at the scan input
-  of ``u_seal/g_gather[5].even_word[57]``, about 12 min on slice 16.
+  TNS from -30.9 ps to -280.3 ps.
+* The route of the changed nets alone restarts once on DRT-1231 at the
+  scan input of ``u_seal/g_gather[5].even_word[57]``, about 12 min on
+  slice 16. The whole route had no such stop.
+* Slice 16 ECO 9's views were not written, and top 24 is built on those
+  of ECO 8.
 * Slice 16 ECO 6 and ECO 7 were not signed off. ECO 7 was stopped in its
   third round and wrote no database.
 * Top 24 misses hold at the retime flop of ``scan_in[10]``, which the

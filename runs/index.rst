@@ -92,7 +92,10 @@ DRC column, which the sign-off deck did not find on the 72 of 360
 windows that it ran. Slice 16's ECO 6 and ECO 8 rows and top 24 are in
 *ECO route rounds and top 24*. ECO 6 is the stage with every clock net
 on the default routing rule (commit f0e27af), and ECO 8 the stage with
-route rounds over the nets around the markers (commit 4848487). Their
+route rounds over the nets around the markers (commit 4848487). ECO 9
+is the stage that routes every net again from its guides (branch
+``eco-whole-route``), and its DRC column is the router's count, with the
+sign-off deck clean on the 72 of 360 windows that it ran. Their
 rows are the stage's own reports with the router's count, and the ECO 8
 sign-off row is the sign-off of its database in ``--only`` runs. Top 24
 is top 23's routed database through the stage of commit 4848487 on
@@ -204,6 +207,8 @@ slice 16   slice    ECO5 s-o  -22.6       -319.3       -1.4        n/a        0 
 slice 16   slice    ECO 6     -19.2       -233.9       -3.4        n/a        0          325       n/a
 slice 16   slice    ECO 8     -19.8       -171.9       -7.3        n/a        0          316       n/a
 slice 16   slice    ECO8 s-o  -19.8       -205.4       -6.4        n/a        0          316       n/a
+slice 16   slice    ECO 9     -20.6       -258.8       -2.3        n/a        0          0         n/a
+slice 16   slice    ECO9 s-o  -21.6       -289.9       -2.5        n/a        0          0         n/a
 top 24     top      ECO       +0.7        0.0          -39.1       n/a        0          0         n/a
 top 24     top      sign-off  +0.7        0.0          -37.1       n/a        0          225       n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
