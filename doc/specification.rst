@@ -548,6 +548,21 @@ states, within the 8 pclk cycles that *diorite-oab interface* allows. A transfer
 once waits for no acknowledge, because the previous acknowledge has passed the pclk synchronizer
 by edge 1 of the next transfer.
 
+A clk-domain reset can meet the handshake at any step. rst_n clears the acknowledge and sets the
+response error, and it leaves the response data as they are. An acknowledge that the pclk side
+has already synchronized then completes the transfer with ``apb_pslverr`` high, and the reset has
+undone its effect. The response data never change under that load, and only the error bit can, so
+the transfer completes either normally or with an error whichever way that bit is sampled. The
+read data of such an error completion is free. A clk side that leaves reset with the request
+still high refuses it and acknowledges it with an error.
+
+The pclk side also ends a transfer with an error when the synchronized ``clk_ready`` is low. In
+START this raises no request. In WAIT it counts only from edge 5 (the third cycle of WAIT), whose
+sample was taken at edge 3, one pclk cycle after the request rose. A sample taken before the
+request rose can show a reset that has already ended, and a clk side that is armed after it still
+takes the request. A sample low at edge 3 or later means that the clk side was in reset while the
+request was high, so it can no longer act on the request.
+
 10.3 Port budgets
 -----------------
 

@@ -43,6 +43,7 @@ module oab_regs_apb (
   logic        acknowledge_sync;
   logic        clk_ready_sync;
   logic [1:0]  primed;
+  logic [1:0]  waited;
   logic        pready_last;
 
   // --------------------------------------------------------------------------
@@ -112,6 +113,20 @@ module oab_regs_apb (
     end
   end
 
+  // The ready flag seen in the first two cycles of WAIT was sampled before
+  // the request rose. A clk side that leaves reset after such a sample still
+  // takes the request, so only a later sample may end the transfer with an
+  // error.
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      waited <= 2'b00;
+    end else if (state == WAIT) begin
+      waited <= {waited[0], 1'b1};
+    end else begin
+      waited <= 2'b00;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       state       <= IDLE;
@@ -146,7 +161,7 @@ module oab_regs_apb (
             apb_pready  <= 1'b1;
             apb_pslverr <= response_error;
             apb_prdata  <= response_data;
-          end else if (!clk_ready_sync) begin
+          end else if (waited[1] && !clk_ready_sync) begin
             state       <= IDLE;
             request     <= 1'b0;
             apb_pready  <= 1'b1;

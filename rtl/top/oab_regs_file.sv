@@ -141,17 +141,25 @@ module oab_regs_file (
 
   // The response registers are set on the edge that raises the acknowledge
   // and hold until the next request, so they cross flop to flop as well.
+  // rst_n turns the error on and leaves the data alone. An acknowledge that
+  // the APB side has already synchronized then completes with an error for
+  // the effect that the reset undid, and only that one bit can change under
+  // the APB side's load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge    <= 1'b0;
-      response_data  <= 32'd0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
     end else if (pending) begin
       acknowledge    <= 1'b1;
       response_error <= !armed || !mapped;
-      response_data  <= (armed && mapped && !held_write) ? read_value : 32'd0;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending && rst_n) begin
+      response_data <= (armed && mapped && !held_write) ? read_value : 32'd0;
     end
   end
 
