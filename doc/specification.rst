@@ -1408,7 +1408,7 @@ for power and IR.
 The RTL is frozen at commit 1f0f281, the last change that the first full pass called for (the
 streams stay not ready from BIST to the end of the sequence clear, and a power sequence completes
 before a CONTROL write made during it is acted on). The files under ``rtl/`` are those of that
-commit.
+commit with the changes listed at the end of this section.
 
 After the freeze every change to the RTL needs a reason from one of the following sources, and it
 is listed in the table below with its commit and that reason.
@@ -1426,7 +1426,13 @@ The changes made after the freeze are listed below.
 =======  ==================================  ==============================================
 Commit   Change                              Reason
 =======  ==================================  ==============================================
-none
+8cbc53b  One register per value in the top,  The sign-off rtl group left 670 registers and
+         no inferred memories and no         1,375 macro inputs of the top unpaired (*Top 18
+         recoded state machines              at the RTL of commit 8cbc53b*)
+5ca1a28  rst_n sets the APB response error   The reset_clk run of the testbench fails its
+         and leaves the data. WAIT gives an  sweep of rst_n over the APB handshake. A read
+         error on ``clk_ready`` only from    of ID returns 0 without ``apb_pslverr``, and a
+         its third cycle (section 10.2)      write that reports ``apb_pslverr`` takes effect
 =======  ==================================  ==============================================
 
 18. Open items
