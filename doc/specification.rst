@@ -548,6 +548,21 @@ states, within the 8 pclk cycles that *diorite-oab interface* allows. A transfer
 once waits for no acknowledge, because the previous acknowledge has passed the pclk synchronizer
 by edge 1 of the next transfer.
 
+A clk-domain reset can meet the handshake at any step. rst_n clears the acknowledge and sets the
+response error, and it leaves the response data as they are. An acknowledge that the pclk side
+has already synchronized then completes the transfer with ``apb_pslverr`` high, and the reset has
+undone its effect. The response data never change under that load, and only the error bit can, so
+the transfer completes either normally or with an error whichever way that bit is sampled. The
+read data of such an error completion is free. A clk side that leaves reset with the request
+still high refuses it and acknowledges it with an error.
+
+The pclk side also ends a transfer with an error when the synchronized ``clk_ready`` is low. In
+START this raises no request. In WAIT it counts only from edge 5 (the third cycle of WAIT), whose
+sample was taken at edge 3, one pclk cycle after the request rose. A sample taken before the
+request rose can show a reset that has already ended, and a clk side that is armed after it still
+takes the request. A sample low at edge 3 or later means that the clk side was in reset while the
+request was high, so it can no longer act on the request.
+
 10.3 Port budgets
 -----------------
 
@@ -1393,7 +1408,7 @@ for power and IR.
 The RTL is frozen at commit 1f0f281, the last change that the first full pass called for (the
 streams stay not ready from BIST to the end of the sequence clear, and a power sequence completes
 before a CONTROL write made during it is acted on). The files under ``rtl/`` are those of that
-commit.
+commit with the changes listed at the end of this section.
 
 After the freeze every change to the RTL needs a reason from one of the following sources, and it
 is listed in the table below with its commit and that reason.
@@ -1411,7 +1426,13 @@ The changes made after the freeze are listed below.
 =======  ==================================  ==============================================
 Commit   Change                              Reason
 =======  ==================================  ==============================================
-none
+8cbc53b  One register per value in the top,  The sign-off rtl group left 670 registers and
+         no inferred memories and no         1,375 macro inputs of the top unpaired (*Top 18
+         recoded state machines              at the RTL of commit 8cbc53b*)
+5ca1a28  rst_n sets the APB response error   The reset_clk run of the testbench fails its
+         and leaves the data. WAIT gives an  sweep of rst_n over the APB handshake. A read
+         error on ``clk_ready`` only from    of ID returns 0 without ``apb_pslverr``, and a
+         its third cycle (section 10.2)      write that reports ``apb_pslverr`` takes effect
 =======  ==================================  ==============================================
 
 18. Open items
