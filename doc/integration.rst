@@ -71,7 +71,8 @@ pclk   north  10 ns (100 MHz), asynchronous to clk        27 ps               8 
 
 Every path between clk and pclk crosses through a two-flop synchronizer or the APB request and
 acknowledge handshake and is bounded to one clk period (888.9 ps). The chip needs no relation
-between the two clocks.
+between the two clocks. pclk may stop between APB transfers while prst_n is high, and must run
+while prst_n is low.
 
 The block is signed off in the three modes below. Each has an SDC of its own in the hand-off
 (section 12).
@@ -171,9 +172,10 @@ of 4.5 ns counts in the same way.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer. Every flop
 other than the synchronizers takes its reset synchronously, because the kit's scan flop has no
-reset pin (*diorite-oab specification*, section 8), so clk must run while rst_n is low and pclk
-while prst_n is low. Either reset can be asserted alone at any time, with the outcomes below
-(*diorite-oab interface*, section 11.1).
+reset pin (*diorite-oab specification*, section 8), so clk must run while rst_n is low. A rst_n
+pulse of any width above the kit flop's minimum reset pulse width is a full reset of the clk
+domain. Either reset can be asserted alone at any time, with the outcomes below (*diorite-oab
+interface*, section 11.1).
 
 ==========  ======  ===========  =============================================================
 Reset       Edge    Domain       Outcome when asserted alone
@@ -181,10 +183,11 @@ Reset       Edge    Domain       Outcome when asserted alone
 rst_n       west    clk          Every clk-domain output takes its reset value, and every put,
                                  batch, count, fence and quiet is discarded without completion.
                                  The slices are clamped, held in reset and switched off
-                                 (``pwr_agg_req`` low). APB transfers complete with
-                                 ``apb_pslverr`` and no effect. After release the streams stay
-                                 not ready for at least 256 cycles while the sequence macros are
-                                 zeroed, and sequences and tags restart at zero.
+                                 (``pwr_agg_req`` low). APB transfers that it meets complete
+                                 normally or with ``apb_pslverr`` and no effect. After release
+                                 the streams stay not ready for at least 256 cycles while the
+                                 sequence macros are zeroed, and sequences and tags restart at
+                                 zero.
 prst_n      north   pclk         Only the APB interface and its handshake are reset.
                                  ``apb_pready`` stays low and no transfer completes. Traffic,
                                  completions and the control registers are not affected.
@@ -607,9 +610,9 @@ Step   Action
        test runs.
 4      Read bist_fail (STATUS bit 5) and BIST_RESULT (offset 0x018). Bits 0 to 3 are the sequence
        macros, 4 to 7 the FIFO data macros, 8 the FIFO header macro and 9 to 12 the four slices.
-5      Write CONTROL.bist_start = 0. The sequence macros are zeroed again in 256 cycles, the
-       streams stay not ready until that clear ends, and the batch sequence of every destination
-       restarts at zero while the batch tag continues.
+5      Write CONTROL.bist_start = 0, which clears bist_done. The sequence clear runs in the 256
+       cycles after BIST ends, the streams stay not ready until that clear ends, and the batch
+       sequence of every destination restarts at zero while the batch tag continues.
 =====  ======================================================================================
 
 12. Hand-off views

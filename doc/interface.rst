@@ -197,9 +197,10 @@ Bits        Field            Rule
 ==========  ===============  ==================================================
 
 A batch of one to four puts is one beat and a batch of five to eight is two. Beat 0 carries slots 0
-to 3 and beat 1 carries slots 4 to 7. Slot i of a beat is ``egr_data[128*i +: 128]``, slot 0 holds
-the oldest put, and every slot at or above the record count is zero. A bypass batch is one put in
-one beat, with count 1 and the bypass flag set.
+to 3 and beat 1 carries slots 4 to 7. Slot i of a beat is ``egr_data[128*i +: 128]``. The slots
+hold a batch's puts in the order in which they reach its buffer, which keeps the order of section
+6.1, and every slot at or above the record count is zero. A bypass batch is one put in one beat,
+with count 1 and the bypass flag set.
 
 5.1 Sequence and tag
 --------------------
@@ -219,8 +220,9 @@ egress order, wrapping from 65,535 to 0. Consecutive batches on egress carry con
 ---------
 
 The puts of one source to one destination leave in the order in which they were accepted, counting
-stream 0 before stream 1 within a cycle. The order of puts of different destinations is free. No
-put is lost, duplicated or changed, except as section 9.3 states for a regulator drop.
+stream 0 before stream 1 within a cycle. The order of puts of different sources, or of different
+destinations, is free. No put is lost, duplicated or changed, except as section 9.3 states for a
+regulator drop.
 
 6.2 Fences
 ----------
@@ -245,11 +247,13 @@ for s in every slice, even when s is already being swept, so no buffer that hold
 ----------
 
 A quiet for source s covers the same puts as a fence and completes once every covered put has
-been acknowledged, which is when the last batch that held a put of s has been acknowledged. A
-quiet that is empty in that sense, with no put of s outstanding and no batch of s unacknowledged,
-completes within 7 cycles like an empty fence. A quiet with no put outstanding but its last batch
-unacknowledged waits only for that ack. A quiet becomes ready to complete within 32 cycles of the
-ack that covers its last batch, and then completes by the rules of section 3.2.
+been acknowledged, which is when the last batch that held a put of s has been acknowledged.
+
+A quiet with no put of s outstanding, and no other fence or quiet of s pending, completes within 7
+cycles when the ack that covers its last batch was taken at least 32 cycles before the quiet, and
+otherwise within 36 cycles of that ack when no other completion is due on its stream. A source
+with no batch since rst_n counts as acknowledged. Any other quiet completes after that ack by the
+rules of section 3.2.
 
 6.4 Failed sources
 ------------------
@@ -310,8 +314,13 @@ The fields behave as follows.
 
 * CONTROL.aggregate requests aggregation (1) or bypass (0). It reads back the value written, the
   sequences of section 9 follow it, and a regulator drop clears it.
-* CONTROL.bist_start is a level. A rising edge starts BIST, and software clears the bit to end it.
-* STATUS.aggregating is 1 while the slices are on and released. STATUS.busy is 1 while the
+* CONTROL.bist_start is a level. A rising edge of bist_start starts BIST, which ends by itself, and
+  clearing the bit clears bist_done and allows the next start. When the slices take part, the bit
+  must stay 1 until bist_done is 1, because a slice ends its march only while the bit is high. If
+  it is cleared earlier, BIST keeps running with the streams not ready until a disable sequence, a
+  regulator drop or rst_n.
+* STATUS.aggregating is 1 from the end of an enable sequence until a disable sequence or a
+  regulator drop begins, so it is 0 during the disable flush. STATUS.busy is 1 while the
   sequencer is in a transition. STATUS.power_good is the synchronized ``pwr_agg_ok`` and follows
   the pin after reset.
 * STATUS.bist_done is 1 from the end of BIST until bist_start falls, and STATUS.bist_fail is valid
@@ -333,13 +342,15 @@ The fields behave as follows.
 ----------------------
 
 After rst_n the slices are off and clamped, ``pwr_agg_req`` is low and every put bypasses. Writing
-CONTROL.aggregate = 1 stalls both streams until every accepted put has entered the egress FIFO,
-waits for the synchronized ``pwr_agg_ok`` to be low, raises ``pwr_agg_req``, waits for
-``pwr_agg_ok`` to rise, holds the slices in reset for 16 cycles and then lets the streams go to the
-slices. STATUS.busy is 1 through the sequence and STATUS.aggregating is 1 at its end.
+CONTROL.aggregate = 1 stalls both streams, waits until every put that has left ingress has entered
+the egress FIFO, waits for the synchronized ``pwr_agg_ok`` to be low, raises ``pwr_agg_req``, waits
+for ``pwr_agg_ok`` to rise, holds the slices in reset for 16 cycles and then lets the streams go to
+the slices. STATUS.busy is 1 through the sequence and STATUS.aggregating is 1 at its end.
 
-Writing CONTROL.aggregate = 0 stalls both streams, seals every buffer, waits until every put has
-entered the FIFO, clamps the slices and drops ``pwr_agg_req``. Puts then bypass, one put a batch.
+Writing CONTROL.aggregate = 0 stalls both streams, seals every buffer, waits until every put that
+has left ingress has entered the FIFO, clamps the slices and drops ``pwr_agg_req``. Puts then
+bypass, one put a batch. In both sequences, puts still held in ingress then take the path of the
+new mode.
 
 A value of CONTROL.aggregate written during an enable or a disable sequence is acted on when that
 sequence ends, and the value last written is the one acted on. An enable withdrawn during its
@@ -450,18 +461,23 @@ holds open.
 
 The outcome of each reset, asserted alone at any time and in mid-traffic, is given below.
 
-* While rst_n is low, every clk-domain output is at its reset value, every put, batch, count,
-  fence and quiet in the design is discarded without completion, the slices are switched off, and
-  APB transfers complete with ``apb_pslverr`` high and no effect. The registers hold their reset
-  values when rst_n rises, whatever transfer was in progress.
+* ``egr_valid`` and ``recN_ready`` fall at once when rst_n falls. The other clk-domain outputs
+  take their reset values at the first clk edge after it, so a completion registered before that
+  edge is still delivered. Every put, batch, count, fence and quiet in the design is discarded
+  without completion, and the slices are switched off.
+* An APB transfer that rst_n meets completes either normally (a read with its register's value) or
+  with ``apb_pslverr`` high and no effect. A transfer whose response the clk reset discards
+  completes with ``apb_pslverr`` high. The registers hold their reset values when rst_n rises,
+  whatever transfer was in progress.
 * After rst_n rises the streams stay not ready for at least 256 cycles, and sequences and tags
   restart at zero. An ack in the first two cycles is ignored or counted in ACK_DROPPED, which is
   free, and a later ack before the first batch is outside the window. An APB transfer that starts
   within 4 pclk cycles after rst_n rises completes either normally or with ``apb_pslverr`` high and
   no effect. Later transfers complete normally.
-* While prst_n is low, ``apb_pready`` is low and no transfer completes. Traffic, completions and the
-  registers are not affected. A write in progress when prst_n falls takes effect once or not at
-  all, which is free.
+* From the first pclk edge after prst_n falls until prst_n rises, ``apb_pready`` is low and no
+  transfer completes. A transfer whose ``apb_pready`` was registered before that edge completes at
+  it. Traffic, completions and the registers are not affected. A write in progress when prst_n
+  falls takes effect once or not at all, which is free.
 * A transfer that starts in the first pclk cycle after prst_n rises is held with ``apb_pready``
   low until the interface leaves reset, and then completes normally.
 
@@ -478,8 +494,9 @@ order is free, is given in the following table.
    * - Case
      - Outcome
    * - Two puts to one destination in one cycle
-     - Stream 0's put takes the lower slot. If only one slot is left, stream 1's put opens the next
-       batch of that destination. Order and consecutive sequences hold.
+     - Stream 0's put takes the lower slot when both puts are of one source. If only one slot is
+       left, the put that reaches the buffer second opens the next batch of that destination. Order
+       and consecutive sequences hold.
    * - Two puts of one slice on one record macro or one descriptor bank
      - The second waits a cycle. Only the rate changes. The order between the two destinations is
        free.

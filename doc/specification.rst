@@ -146,7 +146,8 @@ Bits        Field               Notes
 A slice sends its batches to the top with an internal header that carries the source of every
 slot in place of the sequence and tag, because the top's record counts need them. Its fields are
 destination [63:54], record count [53:50], slot sources [49:10] (slot k at [10+5k +: 5]) and
-spare [9:0] = 0. Every slice fills destination bits [1:0] as slice 0 would, so all four copies
+spare [9:0] = 0. In the internal beat, slots at or above the record count are zero and their slot
+sources are free. Every slice fills destination bits [1:0] as slice 0 would, so all four copies
 are identical, and the top XORs the slice index into those bits when the batch lands.
 
 4. Steering
@@ -160,18 +161,65 @@ XOR of the five two-bit fields of d, so strided destinations spread over the fou
 * buffer = d[9:2]
 * the destination is rebuilt with d[1:0] = slice ^ d[3:2] ^ d[5:4] ^ d[7:6] ^ d[9:8]
 
-Within one cycle the item of stream 0 is ordered before the item of stream 1. Each stream has a
-two-entry input buffer and a decode stage. An item in the decode stage waits while an older item
-of its own source is still in the other stream's input buffer, so the items of one source leave
-ingress in acceptance order across both streams. Items of different sources may leave in either
-order. Both record lanes are sent to every slice, with a valid bit for each slice, and each slice returns a credit for every
-input queue entry it frees. The queue holds ``SLICE_QUEUE_DEPTH`` = 8 entries, which covers the
-credit round trip of about six cycles (top lane register, slice input register, queue, credit
-register, clamp and counter). With aggregation off, every record bypasses the slices and leaves as
-a batch of one.
+Within one cycle the item of stream 0 is ordered before the item of stream 1. Each stream has an
+input buffer of two items and a decode stage. An item in the decode stage waits while an older
+item of its own source is still in the other stream's input buffer, so the items of one source
+leave ingress in acceptance order across both streams. Items of different sources may leave in
+either order.
+
+Both record lanes are sent to every slice, with a valid bit for each slice. An item is one lane's
+record or seal token, and an entry is one cycle's transfer on both lanes. Each slice returns a
+credit for every entry that its input queue frees. The queue holds ``SLICE_QUEUE_DEPTH`` = 8
+entries, or 16 items, which covers the credit round trip of about six cycles (top lane register,
+slice input register, queue, credit register, clamp and counter). With aggregation off, every
+record bypasses the slices and leaves as a batch of one.
 
 5. Slice
 ========
+
+The ports of ``oab_slice`` are listed in the following table. N is 0 or 1, and the two lanes have
+the same ports. Every port is on clk.
+
+==============  ===  =====  =================================================================
+Port            Dir  Width  Meaning
+==============  ===  =====  =================================================================
+clk             in   1      888.9 ps clock
+rst_n           in   1      reset, active low, from the top's power sequencer
+inN_valid       in   1      item present on lane N
+inN_seal        in   1      the item is a seal token
+inN_source      in   5      source of the item
+inN_buffer      in   8      buffer of the record, destination bits [9:2]
+inN_record      in   128    record payload, bits [127:0] of the record
+in_credit       out  1      one input queue entry freed
+flush           in   1      seal every buffer that holds records
+age_limit       in   11     AGE_LIMIT in ticks, 0 disables
+out_request     out  1      a batch is ready for a grant
+out_grant       in   1      one-cycle grant of the oldest ungranted batch
+out_valid       out  1      beat present
+out_last        out  1      final beat of the batch
+out_header      out  64     internal header, section 3
+out_data        out  512    four record slots
+bist_start      in   1      start of the march, a level
+bist_done       out  1      the march has ended
+bist_fail       out  1      a slice macro failed
+scan_en         in   1      scan shift enable
+scan_in         in   4      chain inputs
+scan_out        out  4      chain outputs, tied to 0 until the chains are stitched
+==============  ===  =====  =================================================================
+
+The ports follow the rules below, with the grant timing of section 5.4.
+
+* A record or a seal token is ``inN_valid`` high, and a token also has ``inN_seal`` high, with
+  buffer and record ignored. The top sends an entry only while it holds a credit for the slice.
+* ``in_credit`` is high for one cycle for each freed entry (section 4).
+* ``out_request`` is high while a batch is ready for a grant. It may stay high for one cycle after
+  the grant of the last one, and it may rise one cycle early for a batch whose record read waited
+  for an append's write. A grant in such a cycle brings no beat.
+* ``bist_start`` is a level whose rising edge starts the march. ``bist_done`` is high from its end
+  until ``bist_start`` falls, with ``bist_fail`` valid with it, and it does not rise when
+  ``bist_start`` falls before the end.
+* ``out_valid``, ``out_request`` and ``in_credit`` are low from the second clk edge after ``rst_n``
+  falls until reset ends.
 
 5.1 Memories and fill flops
 ---------------------------
@@ -194,7 +242,7 @@ fence completes (section 7).
 
 The append pipeline has three stages.
 
-* A0 takes up to two entries from the input queue.
+* A0 takes up to two items from the input queue.
 * A1 reads the fill flops. Two appends to one buffer take consecutive slots in the same cycle and
   share one descriptor write. A1 holds back the second append when the two need one record macro
   or one descriptor bank at different addresses. It holds every append to a buffer whose fill is
@@ -203,12 +251,12 @@ The append pipeline has three stages.
   first record) and raises a seal when the fill reaches eight, unless the buffer is already
   sealed.
 
-A1 works in order. A held item holds every later item of its entry, and A0 moves an entry only
-when A1 is empty. Two appends to one buffer take consecutive slots, and the second is held when
-the first fills the buffer. A1 also holds an append that would fill a buffer when the seal queue
-has no entry left after this cycle's sweep seals, so a fill seal always finds room and only the
-sweep ever waits for the seal queue. Appends never read the descriptors, so each bank's read port
-belongs to the sweep.
+A1 holds the two oldest items of the queue and works in order, so a held item holds every later
+item. A0 refills A1 with as many items as A1 takes in each cycle. Two appends to one buffer take
+consecutive slots, and the second is held when the first fills the buffer. A1 also holds an append
+that would fill a buffer when the seal queue has no room left after this cycle's sweep seals, so a
+fill seal always finds room and only the sweep ever waits for the seal queue. Appends never read
+the descriptors, so each bank's read port belongs to the sweep.
 
 5.3 Sweep
 ---------
@@ -360,11 +408,17 @@ that point the last batch tag recorded for s is the tag of the last batch that h
 
 A quiet completes when the count for s is zero and the last batch that held s has been
 acknowledged. A quiet whose count is zero waits only for the ack of that tag, and it is taken
-early and completes within 7 cycles when that tag is already acknowledged. The last tag of each
-source is tested against the ack window once every 32 cycles, and the source is marked as
-acknowledged when its tag lies outside the window. A new commit of the source clears the mark. At
-most one batch enters the FIFO per cycle, so a tag cannot wrap back into the window between two
-tests, and a quiet becomes ready within 32 cycles of the ack that covers its last batch.
+early and completes within 7 cycles when its source is already marked as acknowledged. The last
+tag of each source is tested against the ack window once every 32 cycles, and the source is marked
+as acknowledged when its tag lies outside the window. A new commit of the source clears the mark,
+and rst_n sets it. At most one batch enters the FIFO per cycle, so a tag cannot wrap back into the
+window between two tests.
+
+The ack register, the oldest-tag update and a test that has just been missed set the mark at most
+33 cycles after the edge at which the ack is taken. A quiet reaches the fence unit at least one
+cycle after its acceptance, so a quiet accepted 32 or more cycles after that edge finds its source
+marked. A pending quiet completes 3 cycles after the mark, at most 36 cycles after the ack, when
+no other completion is due on its stream (*diorite-oab interface*, section 6.3).
 
 Acks return tags in egress order. An ack whose tag lies inside the window of unacknowledged tags
 acknowledges that batch and every older one, and the tags it skips are counted as errors. An ack
@@ -388,10 +442,11 @@ synchronizer, which holds the only asynchronous-reset flops of the design. Every
 synchronous reset, because the kit's scan flop (SDFHx1) has no reset pin.
 
 ``rst_n`` resets all clk-domain logic, the slices included, through the slice reset of the power
-sequencer. While it is asserted the streams are not ready, nothing leaves on egress, and APB
-transfers complete with PSLVERR and no effect. After its release the sequence macros are zeroed in
-256 cycles before either stream becomes ready. ``prst_n`` resets only the APB interface and its
-handshake, so traffic continues and the control registers keep their values.
+sequencer. While it is asserted the streams are not ready and nothing leaves on egress. APB
+transfers that it meets complete as *diorite-oab interface*, section 11.1, states. After its
+release the sequence macros are zeroed in 256 cycles before either stream becomes ready.
+``prst_n`` resets only the APB interface and its handshake, so traffic continues and the control
+registers keep their values.
 
 With ``scan_mode`` at 1 each synchronizer passes its reset pin straight to its output, so the
 tester controls every reset in scan. The two stages then reach no flop, and the ``shift``
