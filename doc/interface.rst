@@ -467,7 +467,8 @@ The outcome of each reset, asserted alone at any time and in mid-traffic, is giv
   without completion, and the slices are switched off.
 * An APB transfer that rst_n meets completes either normally (a read with its register's value) or
   with ``apb_pslverr`` high and no effect. A transfer whose response the clk reset discards
-  completes with ``apb_pslverr`` high. The registers hold their reset values when rst_n rises,
+  completes with ``apb_pslverr`` high, and so does a transfer made wholly while rst_n is low. The
+  read data of such an error completion is free. The registers hold their reset values when rst_n rises,
   whatever transfer was in progress.
 * After rst_n rises the streams stay not ready for at least 256 cycles, and sequences and tags
   restart at zero. An ack in the first two cycles is ignored or counted in ACK_DROPPED, which is
