@@ -465,10 +465,12 @@ The outcome of each reset, asserted alone at any time and in mid-traffic, is giv
   take their reset values at the first clk edge after it, so a completion registered before that
   edge is still delivered. Every put, batch, count, fence and quiet in the design is discarded
   without completion, and the slices are switched off.
-* An APB transfer that rst_n meets completes either normally (a read with its register's value) or
-  with ``apb_pslverr`` high and no effect. A transfer whose response the clk reset discards
-  completes with ``apb_pslverr`` high, and so does a transfer made wholly while rst_n is low. The
-  read data of such an error completion is free. The registers hold their reset values when rst_n rises,
+* An APB transfer that rst_n meets completes either normally (a read with its register's value, a
+  write with its effect) or with ``apb_pslverr`` high and no effect. A transfer whose response the
+  clk reset discards completes with ``apb_pslverr`` high, and so does a transfer made wholly while
+  rst_n is low. When rst_n falls more than one clk period before the pclk edge that registers
+  ``apb_pready``, a write that completes normally took effect after rst_n rose and keeps its value.
+  The read data of an error completion is free. The registers hold their reset values when rst_n rises,
   whatever transfer was in progress.
 * After rst_n rises the streams stay not ready for at least 256 cycles, and sequences and tags
   restart at zero. An ack in the first two cycles is ignored or counted in ACK_DROPPED, which is
