@@ -52,6 +52,20 @@ module oab_tb;
 
   localparam longint WATCHDOG_NS    = 60_000;
 
+  // The reset_clk run sweeps rst_n over 244 APB transfers, which take
+  // about 60 us, so it gets a limit of its own.
+  localparam longint RESET_CLK_WATCHDOG_NS = 150_000;
+
+  // ==========================================================================
+  // rst_n sweep over the APB handshake (ns)
+  // ==========================================================================
+
+  localparam int          HANDSHAKE_FIRST_NS    = 4;
+  localparam int          HANDSHAKE_LAST_NS     = 64;
+  localparam real         HANDSHAKE_HOLD_NS     = 200.0;
+  localparam real         HANDSHAKE_PULSE_NS[4] = '{1.5, 2.5, 3.5, 4.0};
+  localparam logic [31:0] HANDSHAKE_VALUE       = 32'h0000_02A5;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -261,6 +275,20 @@ module oab_tb;
   bit           pulse_read_error = 1'b0;
   bit           pulse_read_timed_out = 1'b0;
   bit           pulse_read_done = 1'b0;
+
+  // Transfer in flight across the rst_n sweep of the handshake, and its
+  // outcomes by kind (read or write, held or pulsed)
+  logic [31:0]  swept_read_data = 32'h0;
+  bit           swept_error = 1'b0;
+  bit           swept_timed_out = 1'b0;
+  bit           swept_done = 1'b0;
+  logic [31:0]  swept_age_limit = 32'hFFFF_FFFF;
+  int           swept_normal[4] = '{0, 0, 0, 0};
+  int           swept_refused[4] = '{0, 0, 0, 0};
+  int           swept_undone = 0;
+  int           swept_repeated = 0;
+  int           swept_misses = 0;
+  string        swept_first_miss = "";
 
   // Errors tolerated before the run stops, and a trace of commands (diagnosis only)
   int           error_limit = 1;
@@ -1005,6 +1033,107 @@ module oab_tb;
     check(pulse_read_error || pulse_read_data == ID_VALUE,
           $sformatf("APB read of ID across a %0d-cycle rst_n pulse %0.1f ns into the transfer returned 0x%08h without PSLVERR",
                     width, delay_ns, pulse_read_data));
+  endtask
+
+  // First read after rst_n. One that starts within CLK_RESET_SPAN pclk
+  // cycles of the release may end with PSLVERR, and is then repeated.
+  task automatic read_after_reset(input logic [11:0] address, output logic [31:0] data);
+    bit early;
+    bit error;
+    do begin
+      @(negedge pclk);
+      early = u_apb.clk_high_edges <= u_apb.CLK_RESET_SPAN;
+      apb_access(1'b0, address, 32'h0, 1'b1, data, error);
+      check(!error || early, $sformatf("APB read of 0x%03h ended with PSLVERR more than %0d pclk cycles after rst_n rose",
+                                       address, u_apb.CLK_RESET_SPAN));
+      swept_repeated += int'(error);
+    end while (error);
+  endtask
+
+  task automatic swept_miss(input string text);
+    $display("reset_clk: miss: %s", text);
+    if (swept_misses == 0) begin
+      swept_first_miss = text;
+    end
+    swept_misses++;
+  endtask
+
+  // One transfer across rst_n
+  // AGE_LIMIT holds HANDSHAKE_VALUE before a pulsed read, so that the pulse
+  // must clear it. Only a write can change CONTROL, so only a write is
+  // followed by a read of CONTROL.
+  task automatic reset_during_transfer(input bit write, input real offset_ns, input real width_ns, input bit held);
+    int          kind;
+    logic [31:0] preset;
+    logic [31:0] after;
+    bit          allowed;
+    string       name;
+    string       what;
+    kind = 2 * int'(write) + int'(!held);
+    name = write ? "write of AGE_LIMIT" : "read of ID";
+    what = $sformatf("%s with rst_n low %0.1f ns after its setup edge for %0.1f ns", name, offset_ns,
+                     held ? HANDSHAKE_HOLD_NS : width_ns);
+
+    // AGE_LIMIT before the transfer
+    preset = write || held ? 32'h0 : HANDSHAKE_VALUE;
+    if (swept_age_limit != preset) begin
+      apb_write(REG_AGE_LIMIT, preset);
+    end
+
+    // Transfer, with its setup phase at the next rising pclk edge
+    swept_done = 1'b0;
+    fork
+      begin
+        bit aborted;
+        u_apb.transfer(write, write ? REG_AGE_LIMIT : REG_ID, HANDSHAKE_VALUE, 1'b0, swept_read_data, swept_error,
+                       swept_timed_out, aborted);
+        swept_done = 1'b1;
+      end
+    join_none
+    @(negedge pclk);
+    @(posedge pclk);
+    check(apb_psel && !apb_penable, "the setup phase of the swept transfer is not at its pclk edge");
+
+    // rst_n low, held past the end of the transfer or as a pulse inside it
+    #(offset_ns);
+    assert_clk_reset();
+    if (held) begin
+      #(HANDSHAKE_HOLD_NS);
+      @(negedge clk);
+    end
+    else begin
+      #(width_ns);
+    end
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait (swept_done);
+    check(!swept_timed_out, $sformatf("APB %s saw no pready", what));
+    if (swept_error) begin
+      swept_refused[kind]++;
+    end
+    else begin
+      swept_normal[kind]++;
+    end
+
+    // Read data, and AGE_LIMIT after the reset
+    if (!write && !swept_error && swept_read_data != ID_VALUE) begin
+      swept_miss($sformatf("%s returned 0x%08h without PSLVERR", what, swept_read_data));
+    end
+    read_after_reset(REG_AGE_LIMIT, after);
+    swept_age_limit = after;
+    allowed = after[10:0] == 11'h0;
+
+    // A normal write may also come after a pulse, or be undone by it
+    if (write && !held && !swept_error) begin
+      allowed = allowed || after[10:0] == HANDSHAKE_VALUE[10:0];
+      swept_undone += int'(after[10:0] == 11'h0);
+    end
+    if (!allowed) begin
+      swept_miss($sformatf("%s ended with PSLVERR %0d, and AGE_LIMIT then reads 0x%03h", what, swept_error, after[10:0]));
+    end
+    if (write) begin
+      expect_register(REG_CONTROL, 32'h3, 32'h0, $sformatf("CONTROL after a %s", what));
+    end
   endtask
 
   // ==========================================================================
@@ -2057,6 +2186,32 @@ module oab_tb;
     end
   endtask
 
+  // rst_n swept over the APB handshake
+  // Misses are counted and the run fails after the sweep, so that one run
+  // shows every failing point.
+  task automatic reset_handshake_sweep();
+    string kinds[4] = '{"reads of ID, rst_n held", "reads of ID, rst_n pulsed", "writes of AGE_LIMIT, rst_n held",
+                        "writes of AGE_LIMIT, rst_n pulsed"};
+    real   width;
+    for (int t = HANDSHAKE_FIRST_NS; t <= HANDSHAKE_LAST_NS; t++) begin
+      width = HANDSHAKE_PULSE_NS[(t - HANDSHAKE_FIRST_NS) % 4];
+      reset_during_transfer(1'b1, real'(t), width, 1'b1);
+      reset_during_transfer(1'b1, real'(t), width, 1'b0);
+      reset_during_transfer(1'b0, real'(t), width, 1'b0);
+      reset_during_transfer(1'b0, real'(t), width, 1'b1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("reset_clk: rst_n from %0d to %0d ns after the setup edge, %s: %0d normal, %0d with PSLVERR",
+               HANDSHAKE_FIRST_NS, HANDSHAKE_LAST_NS, kinds[k], swept_normal[k], swept_refused[k]);
+    end
+    $display("reset_clk: %0d normal writes across a rst_n pulse were undone by it, %0d first reads after rst_n repeated after PSLVERR",
+             swept_undone, swept_repeated);
+    if (swept_misses != 0) begin
+      bench_fail($sformatf("%0d transfers of the rst_n sweep over the APB handshake missed, first: %s", swept_misses,
+                           swept_first_miss));
+    end
+  endtask
+
   task automatic run_reset_clk();
     int          list[$];
     logic [31:0] data;
@@ -2126,6 +2281,10 @@ module oab_tb;
       wait_ready();
     end
     $display("reset_clk: %0d of %0d reads of ID across a rst_n pulse ended with PSLVERR", refused, RESET_PULSES);
+
+    // rst_n over every point of the APB handshake, with the streams idle
+    reset_handshake_sweep();
+    wait_ready();
 
     // Resets swept over the last cycles of one batch
     drain();
@@ -2764,8 +2923,11 @@ module oab_tb;
   // ==========================================================================
 
   initial begin
-    #(real'(WATCHDOG_NS));
-    bench_fail($sformatf("watchdog: run did not finish within %0d ns", WATCHDOG_NS));
+    longint limit;
+    @(run_start);
+    limit = test_name == "reset_clk" ? RESET_CLK_WATCHDOG_NS : WATCHDOG_NS;
+    #(real'(limit));
+    bench_fail($sformatf("watchdog: run did not finish within %0d ns of its start", limit));
   end
 
   // ==========================================================================
