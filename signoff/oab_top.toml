@@ -121,7 +121,7 @@ reason = "address, direction and write data are held by the pclk side from befor
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_file.response_data", "u_regs.u_file.response_error"]
-to     = ["u_regs.u_apb.apb_prdata", "u_regs.u_apb.apb_pslverr"]
+to     = ["u_regs.u_apb.read_data", "u_regs.u_apb.apb_pslverr"]
 reason = "read data and error are registered on the clk edge that raises the acknowledge and hold until the next request, and the pclk side loads them on its synchronized acknowledge; rst_n sets the error bit alone and leaves the data, so a load that meets the reset takes held data with either error value, each a valid response"
 
 # Resets

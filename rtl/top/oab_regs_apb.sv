@@ -45,6 +45,7 @@ module oab_regs_apb (
   logic [1:0]  primed;
   logic [1:0]  waited;
   logic        pready_last;
+  logic [31:0] read_data;
 
   // --------------------------------------------------------------------------
   // Input registers
@@ -133,7 +134,7 @@ module oab_regs_apb (
       request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= 32'd0;
+      read_data   <= 32'd0;
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -148,7 +149,6 @@ module oab_regs_apb (
             state       <= IDLE;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata  <= 32'd0;
           end else if (primed[1] && !acknowledge_sync) begin
             state   <= WAIT;
             request <= 1'b1;
@@ -160,13 +160,12 @@ module oab_regs_apb (
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= response_error;
-            apb_prdata  <= response_data;
+            read_data   <= response_data;
           end else if (waited[1] && !clk_ready_sync) begin
             state       <= IDLE;
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata  <= 32'd0;
           end
         end
         default: begin
@@ -176,6 +175,12 @@ module oab_regs_apb (
       endcase
     end
   end
+
+  // Read data zero on an error
+  // The error of a response that rst_n discards can change while this side
+  // loads it, but the data cannot, so the data is gated after both
+  // registers and the master sees either the held data or zero with the error.
+  assign apb_prdata = apb_pslverr ? 32'd0 : read_data;
 
   // Held stable while the request is raised
   always_ff @(posedge pclk) begin
