@@ -470,7 +470,7 @@ The outcome of each reset, asserted alone at any time and in mid-traffic, is giv
   clk reset discards completes with ``apb_pslverr`` high, and so does a transfer made wholly while
   rst_n is low. When rst_n falls more than one clk period before the pclk edge that registers
   ``apb_pready``, a write that completes normally took effect after rst_n rose and keeps its value.
-  The read data of an error completion is free. The registers hold their reset values when rst_n rises,
+  An error completion reads zero. The registers hold their reset values when rst_n rises,
   whatever transfer was in progress.
 * After rst_n rises the streams stay not ready for at least 256 cycles, and sequences and tags
   restart at zero. An ack in the first two cycles is ignored or counted in ACK_DROPPED, which is

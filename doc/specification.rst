@@ -590,7 +590,7 @@ pclk edge   Step
             stage misses it. Two synchronize the request, one loads address, direction and
             data, and one registers the acknowledge and the response and performs a write.
 3 and 4     The acknowledge passes the two pclk synchronizer stages.
-5           ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are registered.
+5           ``apb_pready``, ``apb_pslverr`` and the read data are registered.
 6           The master samples ``apb_pready`` high and the transfer completes.
 ==========  ====================================================================================
 
@@ -607,8 +607,9 @@ A clk-domain reset can meet the handshake at any step. rst_n clears the acknowle
 response error, and it leaves the response data as they are. An acknowledge that the pclk side
 has already synchronized then completes the transfer with ``apb_pslverr`` high, and the reset has
 undone its effect. The response data never change under that load, and only the error bit can, so
-the transfer completes either normally or with an error whichever way that bit is sampled. The
-read data of such an error completion is free. A clk side that leaves reset with the request
+the transfer completes either normally or with an error whichever way that bit is sampled.
+``apb_prdata`` is gated to zero after the read data register while ``apb_pslverr`` is high, so an
+error completion reads zero and never a mix of the two. A clk side that leaves reset with the request
 still high refuses it and acknowledges it with an error.
 
 The pclk side also ends a transfer with an error when the synchronized ``clk_ready`` is low. In
