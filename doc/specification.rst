@@ -1489,6 +1489,9 @@ Commit   Change                              Reason
          and leaves the data. WAIT gives an  sweep of rst_n over the APB handshake. A read
          error on ``clk_ready`` only from    of ID returns 0 without ``apb_pslverr``, and a
          its third cycle (section 10.2)      write that reports ``apb_pslverr`` takes effect
+59bc4be  ``apb_prdata`` is zero while        With the data held through rst_n, the reset_clk
+         ``apb_pslverr`` is high             run's pulse sweep reads the register's value
+                                             with ``apb_pslverr`` and fails
 =======  ==================================  ==============================================
 
 18. Open items
