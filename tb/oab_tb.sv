@@ -179,6 +179,18 @@ module oab_tb;
     .pslverr (apb_pslverr)
   );
 
+  // pclk edge that registers apb_pready
+  realtime pclk_rise = 0.0;
+  realtime swept_pready_edge = -1.0;
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+  end
+
+  always @(posedge apb_pready) begin
+    swept_pready_edge = pclk_rise;
+  end
+
   // APB rules that the master judges in every transfer
   always @(negedge pclk) begin
     if (u_apb.fault != "") begin
@@ -286,6 +298,7 @@ module oab_tb;
   int           swept_normal[4] = '{0, 0, 0, 0};
   int           swept_refused[4] = '{0, 0, 0, 0};
   int           swept_undone = 0;
+  int           swept_judged = 0;
   int           swept_repeated = 0;
   int           swept_misses = 0;
   string        swept_first_miss = "";
@@ -1069,6 +1082,8 @@ module oab_tb;
     bit          allowed;
     string       name;
     string       what;
+    realtime     fall;
+    realtime     ready_edge;
     kind = 2 * int'(write) + int'(!held);
     name = write ? "write of AGE_LIMIT" : "read of ID";
     what = $sformatf("%s with rst_n low %0.1f ns after its setup edge for %0.1f ns", name, offset_ns,
@@ -1082,6 +1097,7 @@ module oab_tb;
 
     // Transfer, with its setup phase at the next rising pclk edge
     swept_done = 1'b0;
+    swept_pready_edge = -1.0;
     fork
       begin
         bit aborted;
@@ -1097,6 +1113,7 @@ module oab_tb;
     // rst_n low, held past the end of the transfer or as a pulse inside it
     #(offset_ns);
     assert_clk_reset();
+    fall = $realtime;
     if (held) begin
       #(HANDSHAKE_HOLD_NS);
       @(negedge clk);
@@ -1107,6 +1124,7 @@ module oab_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
     wait (swept_done);
+    ready_edge = swept_pready_edge;
     check(!swept_timed_out, $sformatf("APB %s saw no pready", what));
     if (swept_error) begin
       swept_refused[kind]++;
@@ -1130,6 +1148,22 @@ module oab_tb;
     end
     if (!allowed) begin
       swept_miss($sformatf("%s ended with PSLVERR %0d, and AGE_LIMIT then reads 0x%03h", what, swept_error, after[10:0]));
+    end
+
+    // A normal write must keep its value when rst_n fell more than one clk
+    // period before the edge that registered pready. Within that period the
+    // error bit may miss the pready edge, so the outcome is free.
+    if (write && !swept_error) begin
+      if (ready_edge < 0.0) begin
+        swept_miss($sformatf("%s completed with no rising edge of apb_pready seen", what));
+      end
+      else if (ready_edge - fall > period_ns) begin
+        swept_judged++;
+        if (after[10:0] != HANDSHAKE_VALUE[10:0]) begin
+          swept_miss($sformatf("%s completed normally, but rst_n fell at %0.3f ns, %0.3f ns before the pclk edge at %0.3f ns that registered apb_pready, and AGE_LIMIT then reads 0x%03h, expected 0x%03h",
+                               what, fall, ready_edge - fall, ready_edge, after[10:0], HANDSHAKE_VALUE[10:0]));
+        end
+      end
     end
     if (write) begin
       expect_register(REG_CONTROL, 32'h3, 32'h0, $sformatf("CONTROL after a %s", what));
@@ -2206,6 +2240,8 @@ module oab_tb;
     end
     $display("reset_clk: %0d normal writes across a rst_n pulse were undone by it, %0d first reads after rst_n repeated after PSLVERR",
              swept_undone, swept_repeated);
+    $display("reset_clk: %0d normal writes with rst_n falling more than one clk period before the pready edge were judged to keep their value",
+             swept_judged);
     if (swept_misses != 0) begin
       bench_fail($sformatf("%0d transfers of the rst_n sweep over the APB handshake missed, first: %s", swept_misses,
                            swept_first_miss));
