@@ -232,6 +232,18 @@ powers added for it are estimates of 1.6 mW (256x128), 1.0 mW (256x64), 1.4 mW (
 0.5 mW (64x64) for each instance. They add 4 x (8 x 1.6 + 4 x 0.5) = 59.2 mW on VDD_AGG and
 4 x 1.0 + 4 x 1.4 + 0.5 = 10.1 mW on VDD to the power that the macros' views give.
 
+The measured drops are listed below at the fence-storm power, each with its run. The top's figure
+counts each slice at the power of the slice's own sign-off run, and the sum adds the slice's drop
+of the same rail.
+
+=======================  ================  ================  ================  ==========================
+Level                    VDD               VDD_AGG           VSS               Run
+=======================  ================  ================  ================  ==========================
+``oab_slice``            no such rail      0.66%, 4.63 mV    0.63%, 4.43 mV    slice 17 sign-off
+``oab_top``              not measured      not measured      not measured      none yet
+Sum                      not measured      not measured      not measured
+=======================  ================  ================  ================  ==========================
+
 5.2 Power intent
 ----------------
 

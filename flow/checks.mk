@@ -79,7 +79,7 @@ IR_NOMINAL := 0.7
 ir-maps:
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/ir_maps.log
-	for rail in VDD VSS; do \
+	for rail in VDD VDD_AGG VSS; do \
 	  $(PYTHON_EXE) scripts/ir_map.py --voltages $(BUILD)/signoff/oab_top/ir/$$rail.voltage.csv \
 	    --nominal $(IR_NOMINAL) $$( [ $$rail = VSS ] && echo --ground ) --bin 2 \
 	    --png $(CHECKS)/ir_oab_top_$$rail.png >> $(CHECKS)/ir_maps.log || exit 1; \

@@ -102,7 +102,12 @@ is top 23's routed database through the stage of commit 4848487 on
 slice 16 ECO 8's views. Its ECO row is the stage's own report, and its
 sign-off row the sign-off of its database in ``--only`` runs, with the
 drc group's count in the DRC column, the 225 markers on the slice memory
-rails of the ``tool:`` row. Synthesis counts are in *First synthesis
+rails of the ``tool:`` row. Slice 17 and top 25 are both levels rebuilt
+from a clean build folder at the RTL of commit 59bc4be (*Clean rebuild
+at the APB handshake mend*). Slice 17 is slice 16 ECO 9's flow, and top
+25 was placed and routed on slice 17's views of its global route stage.
+Their rows give the repairs' closing figures as the earlier rows do.
+Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
 
@@ -211,4 +216,11 @@ slice 16   slice    ECO 9     -20.6       -258.8       -2.3        n/a        0 
 slice 16   slice    ECO9 s-o  -21.6       -289.9       -2.5        n/a        0          0         n/a
 top 24     top      ECO       +0.7        0.0          -39.1       n/a        0          0         n/a
 top 24     top      sign-off  +0.7        0.0          -37.1       n/a        0          225       n/a
+slice 17   slice    CTS       +1.2        0.0          -36.7       5,823      not run    not run   45,661
+slice 17   slice    GRT       0.0         0.0          -9.4        6,357      0          not run   46,267
+top 25     top      placed    +1.9        n/a          n/a         0          not run    not run   41,094
+top 25     top      CTS       -49.0       -212.5       +19.8       6,605      not run    not run   50,580
+top 25     top      GRT       +0.1        n/a          +19.0       6,866      0          not run   51,177
+slice 17   slice    routed    -26.0       -817.9       -5.8        6,357      0          0         n/a
+slice 17   slice    ECO       -20.4       -264.0       -1.2        n/a        0          0         n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======

@@ -4,18 +4,18 @@ oab_slice,bench_records_per_cycle,2
 oab_slice,bench_storm_end_ns,3554.67
 oab_slice,bench_storm_items_per_cycle,2
 oab_slice,bench_storm_start_ns,2221.17
-oab_slice,cell_area_um2,7184.09
+oab_slice,cell_area_um2,7053.03
 oab_slice,core_area_um2,33379.7
 oab_slice,die_area_um2,34235.8
 oab_slice,excepted_endpoints,0
 oab_slice,exceptions,2
-oab_slice,hold_slack_ns,-0.018641
+oab_slice,hold_slack_ns,-0.000654
 oab_slice,period_ns,0.8889
-oab_slice,power_mw,85.7268
-oab_slice,setup_slack_ns,-0.029443
+oab_slice,power_mw,84.554
+oab_slice,setup_slack_ns,-0.019774
 oab_slice,synth_cells,37086
-oab_slice,timed_endpoints,37190
-oab_slice,wire_length_um,601365
+oab_slice,timed_endpoints,37146
+oab_slice,wire_length_um,572652
 oab_top,cell_area_um2,7653.86
 oab_top,core_area_um2,189722
 oab_top,die_area_um2,191616
