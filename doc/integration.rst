@@ -233,15 +233,16 @@ powers added for it are estimates of 1.6 mW (256x128), 1.0 mW (256x64), 1.4 mW (
 4 x 1.0 + 4 x 1.4 + 0.5 = 10.1 mW on VDD to the power that the macros' views give.
 
 The measured drops are listed below at the fence-storm power, each with its run. The top's figure
-counts each slice at the power of the slice's own sign-off run, and the sum adds the slice's drop
-of the same rail.
+counts each slice at the power of the slice's own sign-off run (84.55 mW), and the sum adds the
+slice's drop of the same rail. The top's VSS misses its 1.6% share at the egress FIFO's header
+register file, and the sums stay within 2.4%.
 
 =======================  ================  ================  ================  ==========================
 Level                    VDD               VDD_AGG           VSS               Run
 =======================  ================  ================  ================  ==========================
 ``oab_slice``            no such rail      0.66%, 4.63 mV    0.63%, 4.43 mV    slice 17 sign-off
-``oab_top``              not measured      not measured      not measured      none yet
-Sum                      not measured      not measured      not measured
+``oab_top``              1.05%, 7.37 mV    0.43%, 3.04 mV    1.62%, 11.32 mV   top 25 sign-off
+Sum                      1.05%, 7.37 mV    1.09%, 7.67 mV    2.25%, 15.75 mV   top 25 and slice 17
 =======================  ================  ================  ================  ==========================
 
 5.2 Power intent

@@ -223,4 +223,8 @@ top 25     top      CTS       -49.0       -212.5       +19.8       6,605      no
 top 25     top      GRT       +0.1        n/a          +19.0       6,866      0          not run   51,177
 slice 17   slice    routed    -26.0       -817.9       -5.8        6,357      0          0         n/a
 slice 17   slice    ECO       -20.4       -264.0       -1.2        n/a        0          0         n/a
+slice 17   slice    sign-off  -19.8       -246.8       -0.7        6,358      0          0         46,339
+top 25     top      routed    -58.1       -2,767.9     -10.8       6,866      0          0         51,177
+top 25     top      ECO       +8.5        0.0          +5.5        6,976      0          0         51,500
+top 25     top      sign-off  +8.5        0.0          +3.5        6,976      0          225       51,500
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
