@@ -99,7 +99,10 @@ module oab_bist (
       slice_bist_start <= 1'b0;
     end else begin
       start_previous   <= start;
-      slice_bist_start <= start & slices_run & slices_on;
+
+      // A slice ends its march only while its start is high, so the start is
+      // held for the whole run, whatever CONTROL.bist_start does meanwhile
+      slice_bist_start <= busy & ~finish & slices_run & slices_on;
 
       if (start_rise) begin
         busy        <= 1'b1;

@@ -397,7 +397,6 @@ module oab_ingress (
       logic [4:0]  source;
       logic        own_ahead;
       logic        other_older;
-      logic        other_command;
       logic        busy;
 
       assign source = waiting_source[i][r];
@@ -410,17 +409,14 @@ module oab_ingress (
       assign own_ahead = (item_valid[i] && (item_source[i] == source))
                       || ((r == 1) && (waiting_source[i][0] == source));
 
-      // Older items of the same source in the other stream
+      // Older items of the same source in the other stream. A younger item
+      // of the same source cannot leave ahead of this one, since skid_older
+      // and this test hold it, so it must not hold this one either.
       assign other_older = (item_valid[1-i] && (item_source[1-i] == source) && (waiting_order[i][r] != 2'd0))
                         || (waiting_valid[1-i][0] && (waiting_source[1-i][0] == source)
                             && (waiting_order[i][r] > waiting_position[1-i][0]))
                         || (waiting_valid[1-i][1] && (waiting_source[1-i][1] == source)
                             && (waiting_order[i][r] > waiting_position[1-i][1]));
-
-      // Commands of the same source that may leave in this cycle
-      assign other_command = (item_valid[1-i] && item_command[1-i] && (item_source[1-i] == source))
-                          || ((i == 1) && waiting_valid[0][0] && waiting_command[0][0] && (waiting_source[0][0] == source))
-                          || ((i == 1) && waiting_valid[0][1] && waiting_command[0][1] && (waiting_source[0][1] == source));
 
       // Pending, in flight or with records outstanding
       assign busy = |((pending | count_nonzero | accept_record[0] | accept_record[1]) & waiting_select[i][r])
@@ -429,7 +425,7 @@ module oab_ingress (
 
       assign waiting_free[i][r] = waiting_valid[i][r] && waiting_command[i][r]
                                && !(go[i] && item_command[i])
-                               && !own_ahead && !other_older && !other_command && !busy;
+                               && !own_ahead && !other_older && !busy;
     end
 
     assign extract_head[i]     = waiting_free[i][0] && !purge;
