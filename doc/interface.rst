@@ -315,10 +315,8 @@ The fields behave as follows.
 * CONTROL.aggregate requests aggregation (1) or bypass (0). It reads back the value written, the
   sequences of section 9 follow it, and a regulator drop clears it.
 * CONTROL.bist_start is a level. A rising edge of bist_start starts BIST, which ends by itself, and
-  clearing the bit clears bist_done and allows the next start. When the slices take part, the bit
-  must stay 1 until bist_done is 1, because a slice ends its march only while the bit is high. If
-  it is cleared earlier, BIST keeps running with the streams not ready until a disable sequence, a
-  regulator drop or rst_n.
+  clearing the bit clears bist_done and allows the next start. A bit cleared before BIST ends does
+  not stop it, and bist_done then stays 0 for that run.
 * STATUS.aggregating is 1 from the end of an enable sequence until a disable sequence or a
   regulator drop begins, so it is 0 during the disable flush. STATUS.busy is 1 while the
   sequencer is in a transition. STATUS.power_good is the synchronized ``pwr_agg_ok`` and follows
@@ -575,3 +573,22 @@ then runs the fence storm, with one item in sixteen a fence and one destination 
 egress is not the limit, and prints ``FIGURE storm_items_per_cycle <value>``,
 ``FIGURE storm_start_ns <t>`` and ``FIGURE storm_end_ns <t>``. The run fails if the storm accepts
 fewer than 2 items per cycle. The storm window is the window for power.
+
+The five runs below go beyond the twelve. The sign-off configuration runs them as well, and the
+bist_fault run takes the macros and the cell to hold stuck from further plusargs.
+
+=====================================  =======================================================
+Plusarg                                Content
+=====================================  =======================================================
+``+test=bist_ready_window``            Puts offered across BIST, taken only after the sequence
+                                       clear
+``+test=aggregate_during_transition``  CONTROL.aggregate written during the enable and disable
+                                       sequences
+``+test=bist_fault``                   BIST with stuck memory cells, BIST_RESULT naming their
+                                       macros
+``+test=empty_fence_held``             Empty fence accepted as an older command of another
+                                       source leaves its decode stage, with a second fence of
+                                       its own source on either stream
+``+test=bist_early_clear``             CONTROL.bist_start cleared 100, 1,000 and 2,300 cycles
+                                       into BIST, with the slices on and off, then traffic
+=====================================  =======================================================

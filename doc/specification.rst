@@ -218,8 +218,8 @@ The ports follow the rules below, with the grant timing of section 5.4.
 * ``bist_start`` is a level whose rising edge starts the march. ``bist_done`` is high from its end
   until ``bist_start`` falls, with ``bist_fail`` valid with it, and it does not rise when
   ``bist_start`` falls before the end.
-* ``out_valid``, ``out_request`` and ``in_credit`` are low from the second clk edge after ``rst_n``
-  falls until reset ends.
+* ``out_valid``, ``out_request`` and ``in_credit`` take their idle values at the second clk edge
+  after ``rst_n`` falls and stay idle until reset ends.
 
 5.1 Memories and fill flops
 ---------------------------
@@ -1329,8 +1329,9 @@ A March C- test (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) runs 
 parallel. It takes 10 x 256 = 2,560 operations plus pipeline, about 2,600 cycles or 2.3 us, and is
 started and read over APB. Macros with 64 rows take part while the high address bits are zero.
 While BIST runs, both streams are not ready and egress sends nothing, and BIST with traffic in the
-design is not supported. When the slices are off only the nine top macros are tested, and the
-slice result bits read 1. BIST overwrites the sequence macros, so after BIST they are zeroed again
+design is not supported. The top holds the slices' ``bist_start`` high from the start of BIST to
+its end, so BIST ends by itself whenever CONTROL.bist_start is cleared. When the slices are off
+only the nine top macros are tested, and the slice result bits read 1. BIST overwrites the sequence macros, so after BIST they are zeroed again
 in 256 cycles, as after rst_n. The clear is held at its first row while BIST runs and writes that
 row in the first cycle after BIST ends, so neither stream accepts a transfer from the start of BIST
 until the clear has ended. Every sequence then restarts at zero, and the batch tag continues.
@@ -1492,6 +1493,14 @@ Commit   Change                              Reason
 59bc4be  ``apb_prdata`` is zero while        With the data held through rst_n, the reset_clk
          ``apb_pslverr`` is high             run's pulse sweep reads the register's value
                                              with ``apb_pslverr`` and fails
+36b57d0  An empty command leaves the input   The empty_fence_held run fails. An empty fence
+         buffer past younger commands of     of source 9 accepted at cycle 1073 has not
+         its source in the other stream      completed at cycle 1081 (section 7.2)
+         (section 7.2)
+36b57d0  The slices' ``bist_start`` is held  The bist_early_clear run fails. With the slices
+         high from the start of BIST to its  on and bist_start cleared 100 cycles after it
+         end (section 14)                    was set, STATUS reads 0x0000000D 2,655 cycles
+                                             after the streams fell
 =======  ==================================  ==============================================
 
 18. Open items

@@ -165,4 +165,6 @@ files     = ["model/oab_model.sv", "tb/oab_tb*.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=bist_ready_window",
              "+test=aggregate_during_transition",
+             "+test=empty_fence_held",
+             "+test=bist_early_clear",
              "+test=bist_fault +stuck_ram0=oab_tb.dut.u_egress.u_fifo.u_data2.u_macro +stuck_ram1=oab_tb.dut.u_egress.u_fifo.u_header.u_macro +stuck_ram2=oab_tb.dut.u_slice2.u_sweep.g_bank[1].g_quarter.u_regfile.u_macro +stuck_ram3=oab_tb.dut.u_egress.u_sequence.g_macro[2].u_macro.u_macro +stuck_row=9 +stuck_bit=37 +stuck_value=0 +bist_result=0944"]

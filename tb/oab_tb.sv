@@ -249,6 +249,18 @@ module oab_tb;
   bit           offered_taken[2];
   int unsigned  next_id = 1;
 
+  // Queued commands are offered even while a command of their source is
+  // pending on their own stream, so that ingress must hold them
+  bit           offer_held_commands = 1'b0;
+
+  // A second command of one source on one stream is kept here until the
+  // first completes, because the model holds one command per stream and
+  // source. Its order and cycle are those of its acceptance.
+  bit           later_valid[2][SOURCES];
+  logic [143:0] later_item[2][SOURCES];
+  longint       later_order[2][SOURCES];
+  longint       later_cycle[2][SOURCES];
+
   // Egress and acks
   int           ready_percent = 100;
   int           stall_every = 0;
@@ -510,7 +522,8 @@ module oab_tb;
           if (gen_wait[stream] < gen_gap[stream][0]) begin
             gen_wait[stream]++;
           end
-          else if (gen_queue[stream][0][143] && model.is_pending(stream, int'(gen_queue[stream][0][142:138]))) begin
+          else if (!offer_held_commands && gen_queue[stream][0][143]
+                   && model.is_pending(stream, int'(gen_queue[stream][0][142:138]))) begin
             // hold a command back while one of its source is pending
           end
           else begin
@@ -648,9 +661,11 @@ module oab_tb;
     end
     if (rec0_done_valid) begin
       model.completion(0, int'(rec0_done_src), rec0_done_quiet, rec0_done_error);
+      promote_later(0, int'(rec0_done_src));
     end
     if (rec1_done_valid) begin
       model.completion(1, int'(rec1_done_src), rec1_done_quiet, rec1_done_error);
+      promote_later(1, int'(rec1_done_src));
     end
 
     // Egress: a beat offered and not taken stays as it is
@@ -722,11 +737,21 @@ module oab_tb;
   endtask
 
   task automatic accept(input int stream, input logic [143:0] item);
+    int source;
     offered_taken[stream] = 1'b1;
     if (measure_on) begin
       measure_items++;
     end
-    if (item[143]) begin
+    source = int'(item[142:138]);
+    if (item[143] && model.pending[stream][source].valid) begin
+      check(!later_valid[stream][source],
+            $sformatf("bench error: a third command of source %0d accepted on stream %0d", source, stream));
+      later_valid[stream][source] = 1'b1;
+      later_item[stream][source] = item;
+      later_order[stream][source] = model.next_order++;
+      later_cycle[stream][source] = cycle;
+    end
+    else if (item[143]) begin
       model.accept_command(stream, item);
 
       // A command of the same source pending on the other stream makes this
@@ -740,6 +765,19 @@ module oab_tb;
       if (measure_on) begin
         measure_records++;
       end
+    end
+  endtask
+
+  // Second command of a source, handed to the model once the first has
+  // completed. It is never empty, since the first was pending at its
+  // acceptance.
+  task automatic promote_later(input int stream, input int source);
+    if (later_valid[stream][source] && !model.pending[stream][source].valid) begin
+      model.accept_command(stream, later_item[stream][source]);
+      model.pending[stream][source].order = later_order[stream][source];
+      model.pending[stream][source].cycle = later_cycle[stream][source];
+      model.pending[stream][source].empty = 1'b0;
+      later_valid[stream][source] = 1'b0;
     end
   endtask
 
@@ -1007,6 +1045,10 @@ module oab_tb;
     rst_n = 1'b0;
     reset_edges = 0;
     model.clear();
+    for (int s = 0; s < SOURCES; s++) begin
+      later_valid[0][s] = 1'b0;
+      later_valid[1][s] = 1'b0;
+    end
     gen_mode[0] = GEN_IDLE;
     gen_mode[1] = GEN_IDLE;
     gen_queue[0].delete();
@@ -2458,6 +2500,11 @@ module oab_tb;
   // March BIST of every macro
   // --------------------------------------------------------------------------
 
+  // Fall and return of the streams in the last window, for runs that
+  // judge STATUS against them
+  longint bist_fall = -1;
+  longint bist_return = -1;
+
   // The streams are not ready from the start of BIST until the sequence
   // clear after it ends, with no ready cycle between the two. The window, up
   // to the first of BIST_SETTLED ready cycles, must not exceed the March C-
@@ -2469,6 +2516,8 @@ module oab_tb;
     int     ready_run;
     longint first_inside;
     fall = -1;
+    bist_fall = -1;
+    bist_return = -1;
     for (int i = 0; i < BIST_LIMIT && fall < 0; i++) begin
       @(posedge clk);
       if (!rec0_ready && !rec1_ready) begin
@@ -2476,6 +2525,7 @@ module oab_tb;
       end
     end
     check(fall >= 0, $sformatf("record streams stayed ready after BIST was started with %s", what));
+    bist_fall = fall;
     length = -1;
     ready_run = 0;
     first_inside = -1;
@@ -2487,6 +2537,7 @@ module oab_tb;
       ready_run = rec0_ready && rec1_ready ? ready_run + 1 : 0;
       if (ready_run >= BIST_SETTLED) begin
         length = cycle - BIST_SETTLED + 1 - fall;
+        bist_return = cycle - BIST_SETTLED + 1;
       end
       else if (rec0_ready || rec1_ready) begin
         first_inside = first_inside < 0 ? cycle : first_inside;
@@ -2721,6 +2772,284 @@ module oab_tb;
     set_random(0, 0, 15, 16, 50, 100);
     set_random(1, 16, 31, 16, 50, 100);
     wait_cycles(300);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Early clear of CONTROL.bist_start
+  // --------------------------------------------------------------------------
+
+  // bist_start cleared delay cycles after the write that set it. BIST must
+  // still end by itself, so a STATUS read that starts more than
+  // BIST_OPERATIONS + BIST_SLACK cycles after the streams fell must show
+  // bist_busy low. The streams may not return within the 256-row sequence
+  // clear after a read that still showed BIST running, and bist_done stays
+  // low, since bist_start is already low when BIST ends.
+  task automatic bist_early_clear(input logic [31:0] control, input string mode, input int delay);
+    logic [31:0] status;
+    longint      clear_cycle;
+    longint      busy_read;
+    longint      idle_read;
+    longint      started;
+    string       what;
+    what = $sformatf("%s and bist_start cleared %0d cycles after it was set", mode, delay);
+    busy_read = -1;
+    idle_read = -1;
+    fork
+      bist_window(what);
+      begin
+        apb_write(REG_CONTROL, control | 32'h2);
+        wait_cycles(delay);
+        clear_cycle = cycle;
+        apb_write(REG_CONTROL, control);
+        for (int i = 0; i < STATUS_POLLS && idle_read < 0; i++) begin
+          started = cycle;
+          read_status(status);
+          if (!status[STATUS_BIST_BUSY]) begin
+            idle_read = started;
+          end
+          else begin
+            busy_read = started;
+            if (bist_fall >= 0 && started > bist_fall + BIST_OPERATIONS + BIST_SLACK) begin
+              bench_fail($sformatf("STATUS 0x%08h in a read started %0d cycles after the streams fell for BIST with %s, still bist_busy after %0d operations and %0d cycles",
+                                   status, started - bist_fall, what, BIST_OPERATIONS, BIST_SLACK));
+            end
+          end
+        end
+        check(idle_read >= 0, $sformatf("STATUS never showed bist_busy low with %s", what));
+      end
+    join
+    check(busy_read >= 0, $sformatf("BIST had ended before bist_start was cleared with %s", what));
+    check(bist_return >= busy_read + SEQUENCE_CLEAR,
+          $sformatf("record streams ready at cycle %0d with %s, within the %0d-row sequence clear after the STATUS read of cycle %0d that showed BIST running",
+                    bist_return, what, SEQUENCE_CLEAR, busy_read));
+    read_status(status);
+    check(!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE],
+          $sformatf("STATUS 0x%08h after BIST with %s, expected bist_busy and bist_done low", status, what));
+    $display("bist_early_clear: %s: streams fell at cycle %0d, bist_start cleared by the write started at +%0d, last read with bist_busy at +%0d, first without at +%0d, streams ready at +%0d",
+             what, bist_fall, clear_cycle - bist_fall, busy_read - bist_fall, idle_read - bist_fall, bist_return - bist_fall);
+    bist_restarts_sequences();
+  endtask
+
+  task automatic run_bist_early_clear();
+    int list[$];
+    int delays[3] = '{100, 1000, 2300};
+    wait_ready();
+    enable_aggregation(32'h0);
+    spread_destinations(16, list);
+    set_destinations(0, list);
+    set_destinations(1, list);
+    set_random(0, 0, 15, 16, 50, 100);
+    set_random(1, 16, 31, 16, 50, 100);
+    wait_cycles(300);
+    drain();
+
+    // Slices on, each clear followed by aggregated traffic
+    foreach (delays[k]) begin
+      expect_register(REG_STATUS, 32'h3, 32'h1, "STATUS before BIST with slices on");
+      bist_early_clear(32'h1, "slices on", delays[k]);
+      set_random(0, 0, 15, 16, 50, 100);
+      set_random(1, 16, 31, 16, 50, 100);
+      wait_cycles(300);
+      drain();
+    end
+
+    // Slices off, each clear followed by bypass traffic
+    disable_aggregation(32'h0);
+    drain();
+    foreach (delays[k]) begin
+      bist_early_clear(32'h0, "slices off", delays[k]);
+      set_random(0, 0, 15, 16, 50, 100);
+      set_random(1, 16, 31, 16, 50, 100);
+      wait_cycles(300);
+      drain();
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Empty fence against a command leaving a held decode stage
+  // --------------------------------------------------------------------------
+
+  // Source A holds both streams through two quiets on the held stream, and
+  // source B then sends an empty fence on the held stream and a second fence
+  // on the other stream. Source E holds the other stream in the third case.
+  localparam int HELD_SOURCE_A   = 5;
+  localparam int HELD_SOURCE_B   = 9;
+  localparam int HELD_SOURCE_E   = 12;
+  localparam int HELD_ACK_CYCLES = 150;
+
+  // A quiet completes up to 36 cycles after its ack, by where the ack falls
+  // in the design's 32-cycle scan of the sources. Every ack is given at the
+  // same cycle modulo 32, so that the delay seen in a probe pass repeats in
+  // the later passes, which check that it does.
+  localparam int HELD_ACK_PHASE  = 32;
+
+  // Offsets tried on each side of the aimed one
+  localparam int HELD_AIM_SPREAD = 2;
+
+  task automatic ack_every_batch();
+    for (longint t = model.acked; t < model.batches; t++) begin
+      ack_manual.push_back(t[15:0]);
+    end
+    settle_acks();
+  endtask
+
+  task automatic wait_open_records(input string what);
+    for (int i = 0; i < DRAIN_LIMIT && model.open_records() != 0; i++) begin
+      @(posedge clk);
+    end
+    check(model.open_records() == 0, $sformatf("%0d records never left egress %s", model.open_records(), what));
+  endtask
+
+  // One pass. Case 0: the empty fence on stream 0 and the second fence on
+  // stream 1 in the same cycle. Case 1: the empty fence on stream 1 and the
+  // second fence on stream 0 one cycle later. Case 2: as case 1, with a put
+  // of E held in stream 0's decode stage, so that the second fence stays in
+  // stream 0's input buffer. The empty fence is offered so that it is
+  // accepted offset cycles after the ack, and a negative offset sends no
+  // fence (probe). quiet_delay counts the cycles from the ack to the first
+  // quiet's completion. It must equal probe_delay, unless the empty fence
+  // took the port in that cycle, which delays the quiet by one.
+  task automatic held_fence_pass(input int kind, input string mode, input int offset, input bit aimed,
+                                 input longint probe_delay, output longint quiet_delay);
+    int           held;
+    int           other;
+    int           tag_a;
+    int unsigned  held_put_id;
+    longint       ack_cycle;
+    longint       fence_cycle;
+    longint       first_done;
+    longint       second_done;
+    longint       quiet_done;
+    logic [143:0] item;
+    string        what;
+    held = kind == 0 ? 0 : 1;
+    other = 1 - held;
+    what = $sformatf("case %0d %s, empty fence %0d cycles after the ack", kind, mode, offset);
+
+    // Put of A, its batch out on egress, and quiet 1 waiting for its ack
+    push_item(held, make_record(HELD_SOURCE_A, 100), 0);
+    push_item(held, make_command(HELD_SOURCE_A, 1'b1), 0);
+    wait_queues();
+    wait_open_records($sformatf("before quiet 1 of %s", what));
+    tag_a = int'(model.batches - 1);
+
+    // Put of E and its quiet, acknowledged only at the end of the pass
+    if (kind == 2) begin
+      push_item(other, make_record(HELD_SOURCE_E, 500), 0);
+      push_item(other, make_command(HELD_SOURCE_E, 1'b1), 0);
+      wait_queues();
+      wait_open_records($sformatf("before the quiet of E in %s", what));
+    end
+
+    // Put of A held on the other stream, then quiet 2 and put P of A
+    push_item(other, make_record(HELD_SOURCE_A, 200), 0);
+    if (kind == 2) begin
+      push_item(other, make_record(HELD_SOURCE_E, 400), 0);
+    end
+    wait_queues();
+    push_item(held, make_command(HELD_SOURCE_A, 1'b1), 0);
+    item = make_record(HELD_SOURCE_A, 300);
+    held_put_id = id_of_payload(item[127:0]);
+    push_item(held, item, 0);
+    wait_queues();
+    wait_cycles(8);
+    check(model.is_pending(held, HELD_SOURCE_A) && later_valid[held][HELD_SOURCE_A],
+          $sformatf("quiets 1 and 2 of A are not both pending before the ack in %s", what));
+
+    // Ack of A's batch at a fixed phase, and the fences of B
+    // The ack and the fences are queued at the next edge, so the ack is
+    // taken at the edge after it and a gap of g puts a fence g cycles later
+    do begin
+      @(negedge clk);
+    end while ((cycle + 2) % HELD_ACK_PHASE != 0);
+    ack_cycle = cycle + 2;
+    @(posedge clk);
+    ack_manual.push_back(16'(tag_a));
+    if (offset >= 0) begin
+      push_item(held, make_command(HELD_SOURCE_B, 1'b0), offset);
+      push_item(other, make_command(HELD_SOURCE_B, 1'b0), kind == 0 ? offset : offset + 1);
+    end
+    for (int i = 0; i < DRAIN_LIMIT && model.done_cycle[held][HELD_SOURCE_A] < ack_cycle; i++) begin
+      @(posedge clk);
+    end
+    check(model.done_cycle[held][HELD_SOURCE_A] >= ack_cycle, $sformatf("quiet 1 of A never completed after its ack in %s", what));
+    quiet_delay = model.done_cycle[held][HELD_SOURCE_A] - ack_cycle;
+
+    // Ack of quiet 2's batch held back
+    while (cycle < ack_cycle + offset + HELD_ACK_CYCLES) begin
+      @(posedge clk);
+    end
+    if (offset >= 0) begin
+      check(!model.is_pending(held, HELD_SOURCE_B) && !model.is_pending(other, HELD_SOURCE_B),
+            $sformatf("fences of B still pending %0d cycles after the ack in %s", HELD_ACK_CYCLES, what));
+      fence_cycle = model.pending[held][HELD_SOURCE_B].cycle;
+      first_done = model.done_cycle[held][HELD_SOURCE_B];
+      second_done = model.done_cycle[other][HELD_SOURCE_B];
+      check(second_done > first_done,
+            $sformatf("second fence of B completed on stream %0d at cycle %0d, not after the empty fence on stream %0d at cycle %0d in %s",
+                      other, second_done, held, first_done, what));
+      $display("empty_fence_held: %s%s: quiet 1 done at +%0d, empty fence accepted at +%0d and done after %0d cycles, second fence done %0d cycles after it",
+               what, aimed ? " (aimed)" : "", quiet_delay, fence_cycle - ack_cycle, first_done - fence_cycle, second_done - first_done);
+      check(quiet_delay == probe_delay || (quiet_delay == probe_delay + 1 && first_done == ack_cycle + probe_delay),
+            $sformatf("quiet 1 completed at +%0d in %s, at +%0d in the probe, so the aim is lost", quiet_delay, what, probe_delay));
+    end
+    ack_every_batch();
+    for (int i = 0; i < DRAIN_LIMIT && (model.is_pending(held, HELD_SOURCE_A) || later_valid[held][HELD_SOURCE_A]); i++) begin
+      @(posedge clk);
+    end
+    check(!model.is_pending(held, HELD_SOURCE_A), $sformatf("quiet 2 of A never completed in %s", what));
+    quiet_done = model.done_cycle[held][HELD_SOURCE_A];
+    wait_commands();
+
+    // Fences seal the puts left in the slices, and P leaves after quiet 2
+    push_item(held, make_command(HELD_SOURCE_A, 1'b0), 0);
+    if (kind == 2) begin
+      push_item(other, make_command(HELD_SOURCE_E, 1'b0), 0);
+    end
+    wait_queues();
+    wait_commands();
+    wait_open_records($sformatf("after %s", what));
+    check(model.delivered_cycle(held_put_id) > quiet_done,
+          $sformatf("put %0d of A behind quiet 2 left egress at cycle %0d, before quiet 2 completed at cycle %0d in %s",
+                    held_put_id, model.delivered_cycle(held_put_id), quiet_done, what));
+    ack_every_batch();
+  endtask
+
+  // A probe pass finds the quiet's delay. The empty fence is aimed so that
+  // its first cycle in the input buffer is the cycle in which quiet 2 leaves
+  // its decode stage. Quiet 2 leaves in the cycle in which quiet 1 is seen
+  // complete, or one cycle later in case 0, where the put of A on stream 1
+  // is older and leaves first. The passes also cover HELD_AIM_SPREAD
+  // cycles on each side.
+  task automatic held_fence_case(input int kind, input string mode);
+    longint probe_delay;
+    longint quiet_delay;
+    int     aim;
+    held_fence_pass(kind, mode, -1, 1'b0, -1, probe_delay);
+    aim = kind == 0 ? int'(probe_delay) : int'(probe_delay) - 1;
+    check(aim - HELD_AIM_SPREAD >= 0, $sformatf("quiet 1 completed %0d cycles after its ack, too soon to aim at", probe_delay));
+    for (int offset = aim - HELD_AIM_SPREAD; offset <= aim + HELD_AIM_SPREAD; offset++) begin
+      held_fence_pass(kind, mode, offset, offset == aim, probe_delay, quiet_delay);
+    end
+  endtask
+
+  task automatic run_empty_fence_held();
+    wait_ready();
+    ack_mode = ACK_MANUAL;
+    offer_held_commands = 1'b1;
+    gen_mode[0] = GEN_QUEUE;
+    gen_mode[1] = GEN_QUEUE;
+    record_path = PATH_BYPASS;
+    for (int kind = 0; kind < 3; kind++) begin
+      held_fence_case(kind, "in bypass");
+    end
+    enable_aggregation(32'h0);
+    for (int kind = 0; kind < 3; kind++) begin
+      held_fence_case(kind, "aggregating");
+    end
+    offer_held_commands = 1'b0;
     final_checks();
   endtask
 
@@ -3003,7 +3332,7 @@ module oab_tb;
     if (!(test_name inside {"workload", "one_destination", "fences", "bypass", "power_cycle",
                             "regulator_drop", "isolated", "reset_clk", "reset_apb", "bist", "ack_errors",
                             "backpressure", "bist_fault", "bist_ready_window",
-                            "aggregate_during_transition"})) begin
+                            "aggregate_during_transition", "empty_fence_held", "bist_early_clear"})) begin
       bench_fail($sformatf("unknown run %s", test_name));
     end
     -> run_start;
@@ -3119,6 +3448,20 @@ module oab_tb;
     @(run_start);
     if (test_name == "aggregate_during_transition") begin
       run_aggregate_during_transition();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "empty_fence_held") begin
+      run_empty_fence_held();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "bist_early_clear") begin
+      run_bist_early_clear();
     end
   end
 
