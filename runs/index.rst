@@ -115,7 +115,9 @@ detailed placement (``DPL-0036``) and wrote no database. Its clock tree
 stage's total was not kept before top 27 ran in the same folder. Top 27
 is the flow of commit 047f386 run as top 25 was, placed and routed on
 slice 17's views of its global route stage, with its ECO stage and
-sign-off on the final views.
+sign-off on the final views. Top 28 is the flow of commit 36b57d0 run as
+top 27 was, with the LEF of slice 17's final views from its floorplan on
+(*Top 28: held empty fence and BIST start mends*).
 Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
@@ -244,4 +246,9 @@ top 27     top      CTS       -49.0       -212.5       +19.8       6,605      no
 top 27     top      GRT       +0.3        n/a          +20.0       6,852      0          not run   51,155
 top 27     top      routed    -19.9       -255.2       -12.1       6,852      0          0         51,155
 top 27     top      ECO       +6.7        0.0          -3.0        6,939      0          0         51,367
+top 28     top      placed    +7.7        n/a          n/a         0          not run    not run   41,060
+top 28     top      CTS       -26.6       -2,407.4     +15.3       6,806      not run    not run   50,556
+top 28     top      GRT       -23.4       n/a          +20.0       7,005      0          not run   51,057
+top 28     top      routed    -67.6       -848.1       -15.1       7,005      0          0         51,057
+top 28     top      ECO       -25.2       -27.5        -0.4        7,028      0          0         51,222
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
