@@ -240,13 +240,13 @@ slice's drop of the same rail. Every rail is within its share, and the sums stay
 Level                    VDD               VDD_AGG           VSS               Run
 =======================  ================  ================  ================  ==========================
 ``oab_slice``            no such rail      0.66%, 4.63 mV    0.63%, 4.43 mV    slice 17 sign-off
-``oab_top``              1.04%, 7.29 mV    0.43%, 3.04 mV    1.43%, 10.01 mV   top 27 sign-off
-Sum                      1.04%, 7.29 mV    1.09%, 7.67 mV    2.06%, 14.44 mV   top 27 and slice 17
+``oab_top``              1.11%, 7.79 mV    0.43%, 3.04 mV    1.37%, 9.61 mV    top 28 sign-off
+Sum                      1.11%, 7.79 mV    1.09%, 7.67 mV    2.00%, 14.04 mV   top 28 and slice 17
 =======================  ================  ================  ================  ==========================
 
-The top's VSS worst lies on the spine at (178.34, 176.04) um, and its VDD worst at the sequence
-macro ``u_egress/u_sequence.g_macro[3]``. The header register file, whose own grid was made denser
-for this share, reads 9.68 mV on VSS.
+The top's VSS worst lies at the header register file ``u_egress/u_fifo/u_header/u_macro``, whose
+own grid was made denser for this share, and its VDD worst at a clock delay buffer at (439.61,
+109.35) um.
 
 5.2 Power intent
 ----------------

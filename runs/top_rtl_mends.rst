@@ -170,3 +170,114 @@ on these views. The item gate of decode stage 1 is 143 ps ahead, since only
 gates of port registers are split into regional copies, and the first
 register of one scan chain makes the item gate of decode stage 0 such a
 gate in this run.
+
+The ingress skid registers, which are port registers, stand late. At the
+global route stage those behind the original skid gates were clocked 52
+to 54 ps after the mean of all registers, and those behind the regional
+copies of the skid gates 96 to 105 ps after it. The clock tree stage
+balances the copies of port register gates toward the mean of all
+registers, and that balance ended up to 79 ps above it. Why it overshot
+was not traced. These registers set the port register skew of section 5.
+
+5. Sign-off and project checks
+==============================
+
+The full sign-off run of top 28 took 40 min 2 s, the drc group 2,390 s
+of it. It ended in ``SIGNOFF FAIL`` from one row alone, since the pending
+row of the slice LEF check had nothing left to fail and the run asked for
+its removal. The row is removed. Every other failure is on the pending
+list. The groups that did not pass gave the lines below, with the pending
+text cut (``runs/reports/oab_top_28_signoff.txt``).
+
+::
+
+  OPEN  electrical   10 of 19 items passed, 345 s
+          fail slew/func/SS: 56 pins over; worst wire20358/A 0.4376 ns
+  OPEN  slack        58 of 63 items passed, 356 s
+          fail setup/func/SS: -0.025244 ns (at least 0), scan_lockup_49412/Q
+            to u_egress/u_west/landing_data[226]$_DFF_P_/SI; 2 of 19209
+            endpoints miss
+          fail hold/func/FF: -0.00193 ns (at least 0), scan_in[10] to
+            scan_retime_in[10]$_DFF_P_/D; 3 of 19206 endpoints miss
+  FAIL  macros       19 of 20 items passed, 659 s
+          fail pending/lef/oab_slice: nothing fails under the pending row
+            oab_top:macros:lef/oab_slice: remove the row
+  OPEN  clocks       18 of 24 items passed, 1040 s
+          fail port_skew/func/SS/clk: 0.093819 ns (at most 0.044445),
+            u_ingress/g_stream[1].u_skid.g_entry[0].stored[118]$_DFF_P_/CLK
+            at 0.7683, mean 0.6745; 290 of 1243 port registers over
+  OPEN  drc          3 of 4 items passed, 2390 s
+          fail rule/M4.W.3: 225 of 'M4 vertical width may not be an even
+            integer multiple of its minimum width'
+
+The figures compare with top 27 as listed below.
+
+==============================  ======================  ======================
+Figure                          Top 27                  Top 28
+==============================  ======================  ======================
+Setup, worst                    +6.7 ps                 -25.2 ps on 2
+Hold, worst                     -2.3 ps on 1            -1.9 ps on 3
+Port register skew, slow        50.7 ps on 20           93.8 ps on 290
+Clock slew, typical             68.7 ps at 2 pins       pass
+Slew pins, slow                 81                      56
+Slice LEF check                 12 differences          pass
+IR drop VDD, VDD_AGG, VSS       1.04%, 0.43%, 1.43%     1.11%, 0.43%, 1.37%
+Power, fence storm              413.5 mW                413.0 mW
+DRC                             225 M4.W.3 (tool row)   225 M4.W.3 (tool row)
+==============================  ======================  ======================
+
+The worst setup miss is the path of section 4, whose half cycle carries
+274 um of wire that the ECO stage's repair could not shorten. The second
+is u_bist.top_fail[7] at -2.3 ps, from the egress output register
+u_egress/u_output/entry1_data[444], a BIST compare path of the kind that
+was worst at the clock tree stage (u_bist.top_fail[6] at -26.6 ps). The VSS worst point is now the header register
+file, at 9.61 mV, and the sums with slice 17 are 1.09% on VDD_AGG and
+2.00% on VSS, against 2.4%. The 225 DRC markers all lie on the slice
+memory rails, as ``make black-box-markers`` reports (``225 of 225 M4.W.3
+markers lie on a black box's M4 supply rail``).
+
+The project's gate-level checks ran on the final netlists of top 28 and
+slice 17 with the cell models of commit 30833ae, with the results below.
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+``make four-state``    ISO PASS, 8,396 flops, latches and clock gates
+``make scan-flush``    FLUSH PASS, 20 chains, none failing, 5,618 shift
+                       cycles
+``make bist-gate``     BIST PASS, BIST_RESULT 0x00000000
+``make scan-capture``  CAPTURE PASS, 20 chains, 2,677 shifts each way
+``make flat-timing``   FLAT FAIL in 9 of 9 sessions (673 s), setup -25.2
+                       ps on 26 endpoints at the slow corner, hold -21.7
+                       ps on 244 at the fast corner
+=====================  ====================================================
+
+Flat timing fails setup at the slow corner on 26 endpoints, the worst
+the lock-up latch path of the top's own sign-off. The other 25 were not
+listed. At the fast corner a further session outside the repository, a copy of the check's
+script with a listing added, grouped the 244 hold endpoints of func as
+below. The worst is scan_in[10] into scan_retime_in[10], clocked at 458.6
+ps against the 376.7 ps from which the input budget counts.
+
+=====================================================  =========
+Hold endpoints, func, fast corner                      Count
+=====================================================  =========
+rec0_data into the ingress skid registers              127
+rec1_data into the ingress skid registers              109
+scan_in into the scan input retime flops               6
+scan_in into the first stage of two chains             2
+=====================================================  =========
+
+These are the port registers that the skew miss names, and in the flat
+netlist the slices' registers also move the mean arrival that the port
+budgets count from (*Clean rebuild at the APB handshake mend*).
+
+6. Not done
+===========
+
+Neither probe change of section 4 went into the flow, so the lock-up latch
+path and the late ingress skid registers stand as they were routed. The
+top was not built on the slice's final Liberty views from its floorplan,
+so ``make signoff`` has still not run end to end. The bist_gate check
+runs BIST with bist_start held to the end, and no gate-level run clears it
+early.
