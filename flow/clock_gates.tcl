@@ -449,23 +449,48 @@ proc clock_gate_mean_arrival { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
-# Buffer driving one clock input, between it and its net, placed beside it
-proc clock_gate_pad { iterm master index } {
+# Buffer driving one clock input, between it and its net, placed beside
+# the input, or beside the net's driver when the input lies far from it
+proc clock_gate_pad { iterm master index { kind balance } { beside_driver 0 } } {
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  while { [$block findInst clkbuf_balance_$index] != "NULL" || [$block findNet clknet_balance_$index] != "NULL" } {
+  while { [$block findInst clkbuf_${kind}_$index] != "NULL" || [$block findNet clknet_${kind}_$index] != "NULL" } {
     incr index
   }
-  set buffer [odb::dbInst_create $block $master clkbuf_balance_$index]
-  set padded [odb::dbNet_create $block clknet_balance_$index]
+  set buffer [odb::dbInst_create $block $master clkbuf_${kind}_$index]
+  set padded [odb::dbNet_create $block clknet_${kind}_$index]
   $padded setSigType CLOCK
   $iterm disconnect
   $iterm connect $padded
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $padded
-  lassign [$iterm getAvgXY] found x y
+  if { $beside_driver } {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+  } else {
+    lassign [$iterm getAvgXY] found x y
+  }
   $buffer setLocation [expr { $x - [$master getWidth] }] $y
   $buffer setPlacementStatus PLACED
+}
+
+# Hop or far-pin buffer left without loads, taken out
+proc clock_gate_drop_idle { net } {
+  if { $net == "NULL" } {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![regexp {^clkbuf_(hop|far)_} [[$driver getInst] getName]] } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+  }
+  set inst [$driver getInst]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
 }
 
 # Nets up a clock input's branch through the tree's buffers, each with the
@@ -498,12 +523,10 @@ proc clock_gate_branch { iterm } {
 # Copies keep the original's ICGx1, which at the top's far corners drove
 # the first buffer of its subtree with 79 ps of slew and took 55 ps.
 proc clock_gate_upsize { gate } {
-  set sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-  set position [lsearch -exact $sizes [[$gate getMaster] getName]]
-  if { $position < 0 || $position == [llength $sizes] - 1 } {
+  if { ![regexp {^ICGx([1-4])_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] match size flavour] } {
     return 0
   }
-  $gate swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $position + 1 }]]]
+  $gate swapMaster [[ord::get_db] findMaster ICGx[expr { $size + 1 }]_ASAP7_75t_$flavour]
   return 1
 }
 
@@ -512,7 +535,14 @@ proc clock_gate_upsize { gate } {
 # more than 150 um away are not used. The builder places its delay chains
 # up to about 100 um from the gates they serve, and the next round corrects
 # what the wire to the new buffer adds.
-proc clock_gate_hop { iterm branch offset step master index } {
+#
+# With beside_driver set, the new buffer is a BUFx12 beside the driver of
+# the net it hops to, and it drives the wire to the input alone. Buffers
+# beside the inputs left that wire on the shared net: on top 28's clock
+# tree stage five of them hung 129 to 146 um of wire on one delay chain
+# buffer, which made every input below it later, the gates that had not
+# moved among them.
+proc clock_gate_hop { iterm branch offset step master index { beside_driver 0 } } {
   if { [llength $branch] < 2 } {
     return 0
   }
@@ -533,9 +563,15 @@ proc clock_gate_hop { iterm branch offset step master index } {
   if { $best == "" } {
     return 0
   }
+  set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $best
-  clock_gate_pad $iterm $master $index
+  if { $beside_driver } {
+    clock_gate_pad $iterm [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $index hop 1
+    clock_gate_drop_idle $old
+  } else {
+    clock_gate_pad $iterm $master $index
+  }
   return 1
 }
 
@@ -568,7 +604,7 @@ proc clock_gates_far_inputs { distance master_name } {
       continue
     }
     set worst [expr { max($worst, $offset) }]
-    clock_gate_pad $iterm $master 0
+    clock_gate_pad $iterm $master 0 far
     incr padded
   }
   utl::info FLW 936 [format "%d gate clock pins up to %.1f um from their driver took a buffer" \
@@ -596,7 +632,8 @@ proc clock_gates_far_inputs { distance master_name } {
 # is fed through a new buffer from the net further up its branch that
 # brings it nearest the target, or else sized up. The builder's delay
 # chains and the copies' small gates left such inputs up to 57 ps late at
-# the top.
+# the top. With hop set to 2 the new buffer stands beside the driver of
+# the net it hops to (clock_gate_hop), and is never given back.
 proc clock_gates_balance { inputs master_name step rounds { targets {} } { hop 0 } } {
   set master [[ord::get_db] findMaster $master_name]
   set registers $targets
@@ -649,7 +686,7 @@ proc clock_gates_balance { inputs master_name step rounds { targets {} } { hop 0
           if { !$hop } {
             continue
           }
-          if { [clock_gate_hop $iterm $branch $offset $step $master $index] } {
+          if { [clock_gate_hop $iterm $branch $offset $step $master $index [expr { $hop == 2 }]] } {
             incr index
             incr hopped
           } elseif { [clock_gate_upsize [$iterm getInst]] } {

@@ -25,21 +25,23 @@ source $::env(OAB_ROOT)/flow/clock_gates.tcl
 clock_gates_clone 30 16 [clock_gates_of_ports]
 detailed_placement -max_displacement {250 200}
 
-# Port register gates in the fastest flavour
+# Clock gates in the fastest flavour
 # The egress port gates take their enable from egr_ready, whose budget
 # leaves them little of the cycle. At global route on top 20 the setup time
 # of the gate copy in region 2 alone took 66.4 ps. The SLVT flavour of the
-# same cell needs about 35 ps and keeps every pin shape.
+# same cell needs about 35 ps and keeps every pin shape. The other gates
+# follow, since on top 28's global route stage the enables of the ingress
+# decode and bypass gates had 2.4 to 25.8 ps left, and 22.6 to 48.1 ps in
+# SLVT.
 set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
 set swapped 0
-foreach name $::clock_gates_cloned {
-  set gate [[ord::get_db_block] findInst $name]
-  if { $gate != "NULL" && [[$gate getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+foreach gate [[ord::get_db_block] getInsts] {
+  if { [[$gate getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
     $gate swapMaster $fast_gate
     incr swapped
   }
 }
-utl::info FLW 939 "$swapped port register gates swapped to ICGx1_ASAP7_75t_SL"
+utl::info FLW 939 "$swapped clock gates swapped to ICGx1_ASAP7_75t_SL"
 
 # Scan chains by final placement, lock-up latches
 # The latches are placed before the tree, so each one is a sink of the
@@ -51,6 +53,56 @@ utl::info FLW 939 "$swapped port register gates swapped to ICGx1_ASAP7_75t_SL"
 # 31.4 ps at the clock tree stage.
 source $::env(OAB_ROOT)/scripts/scan_stitch.tcl
 scan_lockup {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} DLLx1_ASAP7_75t_L
+
+# Lock-up latches beside their loads
+# Stitching puts each latch at its launching flop, so the wire to the next
+# chain flop lies on the half cycle after the latch opens. On top 28
+# scan_lockup_49412 stood 274 um from its load, with two repeaters and
+# 88.6 ps of wire on that half cycle, and missed setup by 25.2 ps. Beside
+# its load the wire lies ahead of the latch, where the launch has the
+# whole cycle up to the closing edge.
+#
+# A moved latch also takes its load's clock net. Left on the launching
+# gate's net, it was a far sink of that gate's subtree, and on top 29's
+# first clock tree the registers of u_egress/u_arbiter.head_clock came out
+# 855.8 ps late against a mean of 689.7 ps. On the load's net the latch
+# no longer covers the skew between the two gates, so its input takes
+# hold buffers where that skew exceeds the wire's delay.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+set furthest 0.0
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup* [$inst getName]] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock] } {
+    continue
+  }
+  lassign [$inst getLocation] latch_x latch_y
+  lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+  set distance [expr { (abs($load_x - $latch_x) + abs($load_y - $latch_y)) / double($dbu) }]
+  if { $distance <= 20.0 } {
+    continue
+  }
+  $inst setLocation $load_x $load_y
+  $inst setPlacementStatus PLACED
+  set latch_clock [$inst findITerm CLK]
+  set load_clock [[[lindex $loads 0] getInst] findITerm CLK]
+  if { $load_clock != "NULL" && [$load_clock getNet] != "NULL" } {
+    $latch_clock disconnect
+    $latch_clock connect [$load_clock getNet]
+  }
+  set furthest [expr { max($furthest, $distance) }]
+  incr moved
+}
+utl::info FLW 992 [format "%d lock-up latches moved beside their loads, furthest %.1f um" $moved $furthest]
 
 # Latches that feed capture registers, on the capture root
 # A latch clocked from clk hangs on the register tree, which the routed

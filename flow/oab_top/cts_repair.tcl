@@ -19,16 +19,18 @@ trunk_build
 # Root delay against the slices' insertion
 source $::env(OAB_ROOT)/flow/oab_top/root_delay.tcl
 
+# Buffers at far gate clock pins
+# They come ahead of the balance, which times them. Added after it on top
+# 28, they left the ingress skid gate copies up to 97 ps after the mean
+# of all registers where the balance had left them at 79 ps.
+clock_gates_far_inputs 60 BUFx4_ASAP7_75t_L
+
 # Port register gates balanced against every register
 # Each gate copy early against the mean of all registers takes delay
-# buffers, and each late one is fed from further up its branch.
+# buffers, and each late one is fed from further up its branch through a
+# buffer beside that branch's driver.
 clock_gates_balance [clock_gates_inputs $::clock_gates_cloned] BUFx4_ASAP7_75t_L 30.0 4 \
-  [clock_gates_register_pins] 1
-
-# Buffers at far gate clock pins
-# They follow the balance, which would otherwise feed a padded gate from
-# the net above its buffer again.
-clock_gates_far_inputs 60 BUFx4_ASAP7_75t_L
+  [clock_gates_register_pins] 2
 
 # Constraints on the built tree
 # The port budgets count from the registers' mean clock arrival, which
