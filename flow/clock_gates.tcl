@@ -541,12 +541,20 @@ proc clock_gate_upsize { gate } {
 # beside the inputs left that wire on the shared net: on top 28's clock
 # tree stage five of them hung 129 to 146 um of wire on one delay chain
 # buffer, which made every input below it later, the gates that had not
-# moved among them.
+# moved among them. Such a buffer and its wire cost far more than a step.
+# On top 29's clock tree stage they took 29 ps at 16 um and 86 ps at
+# 135 um from the driver's output to the gate's clock pin, about 20 ps
+# and 0.48 ps a micron, so a hop is judged from the clock pin's own
+# arrival with that cost.
 proc clock_gate_hop { iterm branch offset step master index { beside_driver 0 } } {
   if { [llength $branch] < 2 } {
     return 0
   }
   set here [lindex [lindex $branch 0] 1]
+  if { $beside_driver } {
+    set here [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      arrival_max_rise]
+  }
   set best ""
   set best_offset $offset
   foreach entry [lrange $branch 1 end] {
@@ -554,7 +562,11 @@ proc clock_gate_hop { iterm branch offset step master index { beside_driver 0 } 
     if { $distance > 150.0 } {
       continue
     }
-    set moved [expr { $offset - ($here - $arrival) + $step }]
+    set cost $step
+    if { $beside_driver } {
+      set cost [expr { 20.0 + 0.48 * $distance }]
+    }
+    set moved [expr { $offset - ($here - $arrival) + $cost }]
     if { abs($moved) < abs($best_offset) - $step / 2 } {
       set best $net
       set best_offset $moved

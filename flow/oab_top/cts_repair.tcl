@@ -29,7 +29,7 @@ clock_gates_far_inputs 60 BUFx4_ASAP7_75t_L
 # Each gate copy early against the mean of all registers takes delay
 # buffers, and each late one is fed from further up its branch through a
 # buffer beside that branch's driver.
-clock_gates_balance [clock_gates_inputs $::clock_gates_cloned] BUFx4_ASAP7_75t_L 30.0 4 \
+clock_gates_balance [clock_gates_inputs $::clock_gates_cloned] BUFx4_ASAP7_75t_L 30.0 6 \
   [clock_gates_register_pins] 2
 
 # Constraints on the built tree
