@@ -240,13 +240,14 @@ slice's drop of the same rail. Every rail is within its share, and the sums stay
 Level                    VDD               VDD_AGG           VSS               Run
 =======================  ================  ================  ================  ==========================
 ``oab_slice``            no such rail      0.66%, 4.63 mV    0.63%, 4.43 mV    slice 17 sign-off
-``oab_top``              1.11%, 7.79 mV    0.43%, 3.04 mV    1.37%, 9.61 mV    top 28 sign-off
-Sum                      1.11%, 7.79 mV    1.09%, 7.67 mV    2.00%, 14.04 mV   top 28 and slice 17
+``oab_top``              1.05%, 7.35 mV    0.43%, 3.04 mV    1.58%, 11.06 mV   top 29 sign-off
+Sum                      1.05%, 7.35 mV    1.09%, 7.67 mV    2.21%, 15.49 mV   top 29 and slice 17
 =======================  ================  ================  ================  ==========================
 
-The top's VSS worst lies at the header register file ``u_egress/u_fifo/u_header/u_macro``, whose
-own grid was made denser for this share, and its VDD worst at a clock delay buffer at (439.61,
-109.35) um.
+The top's VSS worst lies at the clock buffer ``clkbuf_hop_5`` at (221.29, 191.16) um in the
+central channel, one of the buffers that the clock tree stage puts beside a tree driver for a
+moved gate copy, 0.02 points inside its share. Its VDD worst lies at the clock leaf buffer
+``clkbuf_leaf_21_clk`` at (439.61, 109.89) um.
 
 5.2 Power intent
 ----------------

@@ -117,7 +117,13 @@ is the flow of commit 047f386 run as top 25 was, placed and routed on
 slice 17's views of its global route stage, with its ECO stage and
 sign-off on the final views. Top 28 is the flow of commit 36b57d0 run as
 top 27 was, with the LEF of slice 17's final views from its floorplan on
-(*Top 28: held empty fence and BIST start mends*).
+(*Top 28: held empty fence and BIST start mends*). Top 29 is the flow of
+commit 0ffd477 from top 28's placement, and top 29 A and top 29 B are
+its two trial trees from the same placement, the second of them the flow
+of commit 2efa2f6 (*Top 29: lock-up latches at their loads and gate copy
+balance*). Their global route rows give the repair's own closing
+figures, and top 29's routed row is the ECO stage's read before its
+repair.
 Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
@@ -251,4 +257,12 @@ top 28     top      CTS       -26.6       -2,407.4     +15.3       6,806      no
 top 28     top      GRT       -23.4       n/a          +20.0       7,005      0          not run   51,057
 top 28     top      routed    -67.6       -848.1       -15.1       7,005      0          0         51,057
 top 28     top      ECO       -25.2       -27.5        -0.4        7,028      0          0         51,222
+top 29 A   top      CTS       -0.2        -0.2         +14.8       6,524      not run    not run   50,549
+top 29 A   top      GRT       -12.4       n/a          +16.2       7,043      0          not run   51,582
+top 29 B   top      CTS       -4.7        -18.3        +19.8       6,463      not run    not run   50,287
+top 29 B   top      GRT       -0.8        n/a          +18.5       6,642      0          not run   51,068
+top 29     top      CTS       -3.5        -4.0         +19.7       6,571      not run    not run   50,436
+top 29     top      GRT       +0.1        n/a          +20.0       6,735      0          not run   51,232
+top 29     top      routed    -62.7       -2,785.0     -56.7       6,735      0          0         51,232
+top 29     top      ECO       -40.3       -73.1        -56.9       6,756      0          0         51,420
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======

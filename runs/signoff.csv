@@ -21,16 +21,16 @@ oab_top,bench_records_per_cycle,2
 oab_top,bench_storm_end_ns,3554.67
 oab_top,bench_storm_items_per_cycle,2
 oab_top,bench_storm_start_ns,2221.17
-oab_top,cell_area_um2,7300.45
+oab_top,cell_area_um2,7323.43
 oab_top,core_area_um2,189722
 oab_top,die_area_um2,191616
 oab_top,excepted_endpoints,516
 oab_top,exceptions,21
-oab_top,hold_slack_ns,-0.00193
+oab_top,hold_slack_ns,-0.058953
 oab_top,max_delays_ns,0.8889
 oab_top,period_ns,0.8889
-oab_top,power_mw,413.015
-oab_top,setup_slack_ns,-0.025244
+oab_top,power_mw,413.32
+oab_top,setup_slack_ns,-0.040316
 oab_top,synth_cells,38455
 oab_top,timed_endpoints,58427
-oab_top,wire_length_um,813566
+oab_top,wire_length_um,814780
