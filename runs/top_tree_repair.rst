@@ -46,8 +46,8 @@ g_stream[1] entry 1, region 1              +50.2 ps    +77.4 ps    +95.7 ps
 g_stream[0] entry 0, original gate         +20.4 ps    +70.0 ps    +52.1 ps
 =========================================  ==========  ==========  ==========
 
-Three faults of the flow add up to these figures. First, each copy's
-gate and its two buffer levels take 75 to 88 ps, and the tree builder
+Three causes in the flow add up to these figures. First, each copy's
+gate and its two buffer levels take 73 to 88 ps, and the tree builder
 hangs the copies' clock inputs on leaf nets of the register tree, so a
 copy that the balance does not move stays late. Second, a late copy that
 the balance moves up its branch takes a buffer beside the gate, so the
@@ -57,7 +57,7 @@ chain buffer of the tree builder, and four more hung about 80 um each on
 the next. That made every input below those nets later, the original
 skid gates among them, which had not moved (+20.4 to +70.0 ps). Third,
 the buffers at far gate clock pins come after the balance, and the three
-copies of region 1 gained another 18 to 19 ps from them. A fourth fault
+copies of region 1 gained another 18 to 19 ps from them. A fourth cause
 kept the balance from sizing any copy up, since its list of sizes named
 only the RVT gate, and the stage swaps every port register gate to SLVT.
 
@@ -280,10 +280,14 @@ setup and hold in flat timing are worse than top 25's (-13.9 ps and
 The setup and hold misses of section 6 are worse than top 28's, and no
 second ECO round was run on top 29's database, so the sign-off's slack
 group stands as listed. The slice's own flow moves no lock-up latch. On
-slice 17's final database 18 of its 118 latches stand more than 50 um
-from their loads, the furthest 132 um, and no latch path is among the
-slice's sign-off misses. The slice's clock tree stage reads the shared
-clock gate procedures, whose content changed, so a rebuild reruns the
-slice from that stage, and this was not run. The top was not built on
-the slice's final Liberty views from its floorplan, so ``make signoff``
-has still not run end to end.
+slice 17's final database 18 of its 118 latches stand more than 50 um from
+their loads, the furthest 132 um, and no latch path is among the slice's
+sign-off misses. The slice's clock tree stage reads the shared clock gate
+procedures, whose content changed, so a rebuild reruns the slice from that
+stage, and this was not run. The first ``make four-state`` of this run
+began that rebuild and was stopped, and the project's checks then ran with
+``make -o`` on the slice's clock tree stamp, on slice 17's unchanged
+databases. The probes of sections 2.2 and 4 ran outside the repository and
+are not part of the flow. The top was not built on the slice's final
+Liberty views from its floorplan, so ``make signoff`` has still not run
+end to end.
