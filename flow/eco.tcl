@@ -292,6 +292,235 @@ proc eco_hold_buffers { floor cells } {
     $partial a smaller one that setup allows, $skipped none"
 }
 
+# Drivers sized by their extracted load
+# The design repair leaves some drivers whose output pin misses the slew
+# limit on its extracted wire, and the repeaters above serve only input
+# pins. Each such driver takes the smallest size of its own kind and
+# flavour that is at least its size times its slew over target (ps),
+# since the output slew falls about as the drive rises. Registers, clock
+# gates and blocks are left to the tree and reported.
+proc eco_drive_sizes { target } {
+  set block [ord::get_db_block]
+
+  # Sizes of each kind and flavour that the flow may use
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![regexp {^([A-Z0-9a-z]+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> kind size suffix flavour] } {
+        continue
+      }
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] } {
+          set usable 0
+        }
+      }
+      if { $usable } {
+        dict lappend sizes "$kind $flavour" [list $size $name]
+      }
+    }
+  }
+
+  # Output pins over the limit, read before any change
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set sized 0
+  set left {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name limit slew] } {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm == "NULL" || [$iterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || [[$iterm getNet] isDoNotTouch]
+         || ![regexp {^([A-Z0-9a-z]+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size suffix flavour]
+         || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master] } {
+      lappend left $inst_name
+      continue
+    }
+    set need [expr { $size * $slew / double($target) }]
+    set chosen ""
+    foreach entry [lsort -integer -index 0 [dict get $sizes "$kind $flavour"]] {
+      lassign $entry candidate name
+      if { $candidate >= $need } {
+        set chosen $name
+        break
+      }
+    }
+    if { $chosen == "" || $chosen == $master } {
+      lappend left $inst_name
+      continue
+    }
+    replace_cell $inst_name $chosen
+    incr sized
+  }
+  utl::info FLW 957 "$sized drivers sized by their extracted load, [llength $left] slew misses at\
+    output pins left: [lrange $left 0 9]"
+}
+
+# Obstructions of each block as its current LEF draws them
+# A level can be laid out on an earlier view of a block, whose LEF
+# obstructions were smaller than those of the block's published views.
+# Every routing layer rectangle of a block's LEF among the flow's LEFs
+# that the database's own obstructions do not hold becomes a level
+# obstruction over each instance, and the signal and clock nets whose
+# wires enter it are listed for routing again.
+proc eco_block_obstructions { lefs } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Obstruction rectangles of each macro in the LEF files
+  set drawn {}
+  foreach lef $lefs {
+    set channel [open $lef r]
+    set macro ""
+    set inside 0
+    set layer ""
+    while { [gets $channel line] >= 0 } {
+      if { [regexp {^\s*MACRO\s+(\S+)} $line -> macro] } {
+        set inside 0
+      } elseif { [regexp {^\s*OBS\s*$} $line] } {
+        set inside 1
+      } elseif { $inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
+      } elseif { $inside && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1] } {
+        dict lappend drawn $macro [list $layer \
+          [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+          [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
+      } elseif { [regexp {^\s*END\s*$} $line] } {
+        set inside 0
+      }
+    }
+    close $channel
+  }
+
+  # Rectangles that the database's obstructions do not hold
+  set areas {}
+  set layer_areas {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { ![$master isBlock] || ![dict exists $drawn $name] } {
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach rect [dict get $drawn $name] {
+      lassign $rect layer_name x0 y0 x1 y1
+      set layer [$tech findLayer $layer_name]
+      if { $layer == "NULL" || [$layer getType] != "ROUTING" } {
+        continue
+      }
+
+      # Parts of the rectangle outside the database's own obstruction
+      set pieces [list [list $x0 $y0 $x1 $y1]]
+      foreach obstruction [$master getObstructions] {
+        if { [[$obstruction getTechLayer] getName] != $layer_name } {
+          continue
+        }
+        set left [$obstruction xMin]
+        set bottom [$obstruction yMin]
+        set right [$obstruction xMax]
+        set top [$obstruction yMax]
+        set outside {}
+        foreach piece $pieces {
+          lassign $piece px0 py0 px1 py1
+          if { $right <= $px0 || $left >= $px1 || $top <= $py0 || $bottom >= $py1 } {
+            lappend outside $piece
+            continue
+          }
+          if { $bottom > $py0 } {
+            lappend outside [list $px0 $py0 $px1 $bottom]
+          }
+          if { $top < $py1 } {
+            lappend outside [list $px0 $top $px1 $py1]
+          }
+          set middle_bottom [expr { max($py0, $bottom) }]
+          set middle_top [expr { min($py1, $top) }]
+          if { $left > $px0 } {
+            lappend outside [list $px0 $middle_bottom $left $middle_top]
+          }
+          if { $right < $px1 } {
+            lappend outside [list $right $middle_bottom $px1 $middle_top]
+          }
+        }
+        set pieces $outside
+      }
+
+      # Each part over the instance, in the level's coordinates
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if { $orient == "MY" || $orient == "R180" } {
+          lassign [list [expr { $width - $px1 }] [expr { $width - $px0 }]] px0 px1
+        }
+        if { $orient == "MX" || $orient == "R180" } {
+          lassign [list [expr { $height - $py1 }] [expr { $height - $py0 }]] py0 py1
+        }
+        set left [expr { [$box xMin] + $px0 }]
+        set bottom [expr { [$box yMin] + $py0 }]
+        set right [expr { [$box xMin] + $px1 }]
+        set top [expr { [$box yMin] + $py1 }]
+        odb::dbObstruction_create $block $layer $left $bottom $right $top
+        lappend areas [list $layer_name $left $bottom $right $top]
+        dict lappend layer_areas $layer_name [list $left $bottom $right $top]
+      }
+    }
+  }
+
+  # Nets whose wires enter those rectangles
+  set nets {}
+  if { [llength $areas] > 0 } {
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if { $wire == "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set iterator [odb::dbWirePathItr]
+      $iterator begin $wire
+      set entered 0
+      while { !$entered && [$iterator getNextPath $path] } {
+        while { [$iterator getNextShape $shape] } {
+          set layer [$shape cget -layer]
+          if { $layer == "NULL" } {
+            continue
+          }
+          set layer_name [$layer getName]
+          if { ![dict exists $layer_areas $layer_name] } {
+            continue
+          }
+          set box [$shape cget -shape]
+          foreach area [dict get $layer_areas $layer_name] {
+            lassign $area left bottom right top
+            if { [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top } {
+              set entered 1
+            }
+          }
+        }
+      }
+      if { $entered } {
+        lappend nets $net
+      }
+    }
+  }
+  utl::info FLW 956 "[llength $areas] block obstructions added from the LEFs, [llength $nets]\
+    nets entering them to route again"
+  return $nets
+}
+
 # Buffers at far clock sinks
 # The flops and latches of each clock net that lie further than reach (um)
 # from its driver and whose clock edge is slower than slew (ps) are grouped
@@ -365,10 +594,18 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # Parasitics of the routed wires
 # Extraction rewrites the wires that it reads, which the detailed router
 # would then find broken everywhere, so it runs in a session of its own.
+# Source database
+# The first round reads the routed level, and a further round the result
+# of the round before it.
+set source_odb $::env(RESULTS_DIR)/5_route.odb
+if { [env_var_exists_and_non_empty OAB_ECO_SOURCE] } {
+  set source_odb $::env(RESULTS_DIR)/$::env(OAB_ECO_SOURCE).odb
+}
+
 set before_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 set extract_script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
 set channel [open $extract_script w]
-puts $channel "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $channel "read_db $source_odb"
 puts $channel "define_process_corner -ext_model_index 0 X"
 puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
 puts $channel "write_spef $before_spef"
@@ -386,7 +623,7 @@ file delete $::env(DESIGN_NAME).totCap
 # and top 18's went from -48.7 ps to -56.1 ps.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/5_route.odb
+log_cmd read_db $source_odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -396,6 +633,12 @@ source_step_tcl PRE GLOBAL_ROUTE
 
 foreach corner [sta::get_scenes] {
   log_cmd read_spef -corner $corner $before_spef
+}
+
+# Block obstructions of the published views
+set block_nets {}
+if { [env_var_exists_and_non_empty ADDITIONAL_LEFS] } {
+  set block_nets [eco_block_obstructions $::env(ADDITIONAL_LEFS)]
 }
 
 # Constraints on the built tree
@@ -476,6 +719,9 @@ if { [env_var_equals SKIP_PIN_SWAP 1] } {
   append repair_args " -skip_pin_swap"
 }
 log_cmd repair_design -verbose
+if { [env_var_exists_and_non_empty OAB_ECO_DRIVE_TARGET] } {
+  eco_drive_sizes $::env(OAB_ECO_DRIVE_TARGET)
+}
 
 # Hold buffers kept as they are through the setup repair
 # On slice 16 the setup repair swapped the threshold of 307 cells, most of
@@ -544,6 +790,12 @@ dict for {name terms} $new_pins {
   incr changed
   if { [$net getSigType] == "CLOCK" } {
     incr changed_clocks
+  }
+}
+foreach net $block_nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
   }
 }
 utl::info FLW 961 "$changed nets to route again, $changed_clocks of them clock nets"
@@ -791,4 +1043,12 @@ foreach corner [sta::get_scenes] {
 }
 eco_report after
 utl::info FLW 962 "$violations routing violations after the ECO"
+
+# Figures of the read after the route, for the next round
+set status [open $::env(RESULTS_DIR)/5_4_eco.status w]
+puts $status "setup [sta::time_sta_ui [sta::worst_slack_cmd max]]"
+puts $status "hold [sta::time_sta_ui [sta::worst_slack_cmd min]]"
+with_output_to_variable report { report_check_types -max_slew -violators }
+puts $status "slew [regexp -all {VIOLATED} $report]"
+close $status
 file rename -force $eco_odb.partial $eco_odb

@@ -21,6 +21,15 @@ TOP_ECO_CORES := 8
 # the slow corner exceeds twice a BUFx6f stage (about 30 ps).
 TOP_ECO_REPEATER_FLOOR := 60
 
+# ECO drive target in ps
+# A driver whose output still misses the slew limit after the design
+# repair is sized for this slew on its extracted load, 80% of the 320 ps
+# limit, so that its rerouted wire keeps some room.
+TOP_ECO_DRIVE_TARGET := 256
+
+# ECO rounds
+TOP_ECO_ROUNDS := 2
+
 TOP_CTS_INPUTS := $(TOP_LAYOUT_SETTINGS) flow/oab_top/cts.tcl flow/oab_top/cts_repair.tcl \
                   flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_figures.tcl flow/oab_top/trunk.tcl \
                   flow/oab_top/root_delay.tcl $(SLICE_CLOCK_FILES)
@@ -84,10 +93,23 @@ $(TOP)/routed.odb: $(TOP_RESULTS)/5_route.odb
 	cp $< $@
 
 # Timing and slew ECO on the routed top's extracted parasitics
+# A round whose read after the route still misses setup, hold or the slew
+# limit is followed by another on its result, up to the round limit.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.stamp
-	$(call orfs,oab_top) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
-	  OAB_ECO_REPEATER_FLOOR=$(TOP_ECO_REPEATER_FLOOR) \
-	  RUN_LOG_NAME_STEM=5_4_eco run
+	rm -f $(TOP_RESULTS)/5_4_eco.status
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  source=5_route; \
+	  if [ $$round -gt 1 ]; then \
+	    awk '$$1 != "slew" && $$2 < 0 { miss = 1 } $$1 == "slew" && $$2 > 0 { miss = 1 } END { exit !miss }' \
+	      $(TOP_RESULTS)/5_4_eco.status || break; \
+	    source=5_4_eco_round$$((round - 1)); \
+	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/$$source.odb; \
+	  fi; \
+	  $(call orfs,oab_top) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	    OAB_ECO_SOURCE=$$source OAB_ECO_REPEATER_FLOOR=$(TOP_ECO_REPEATER_FLOOR) \
+	    OAB_ECO_DRIVE_TARGET=$(TOP_ECO_DRIVE_TARGET) \
+	    RUN_LOG_NAME_STEM=5_4_eco_round$$round run || exit 1; \
+	done
 
 $(TOP)/eco.odb: $(TOP_RESULTS)/5_4_eco.odb
 	cp $< $@
