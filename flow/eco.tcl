@@ -141,11 +141,15 @@ proc eco_repeat_wire { driver load spacing cell } {
 # report drops the escapes of bus indices that the timer's pin names
 # carry, so neither keeps them.
 proc eco_wire_delays { slack } {
+  set delays {}
+  if { [llength [find_timing_paths -path_delay max -slack_max $slack -group_path_count 1]] == 0 } {
+    return $delays
+  }
+
   # The body runs in the scope of with_output_to_variable, which also
   # hides its errors, so the command is built with the slack in it.
   with_output_to_variable report [list report_checks -path_delay max -slack_max $slack \
     -group_path_count 200 -fields {input_pins} -digits 1]
-  set delays {}
   foreach line [split $report "\n"] {
     if { ![regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\(} $line -> delay name] } {
       continue
@@ -219,6 +223,82 @@ proc eco_repeaters { slack spacing cell floor } {
   utl::info FLW 963 "$count repeaters on [llength [lsort -unique $wires]] wires of failing paths and slew violators"
 }
 
+# Extracted parasitics back on every net that the repairs left as routed
+# A repair move that is tried and given back leaves its net with the
+# Steiner estimate of the try, not its extracted parasitics. On top 30's
+# first round the hold repair left the port nets of scan_in[8] and
+# scan_in[10] so, at 27.0 fF against 11.5 fF extracted, and then read
+# their retime flops 61 ps later than routed and met. Each net whose pins
+# are as they were routed therefore takes its parasitics from the
+# extraction again, through a copy of the SPEF with those nets alone.
+proc eco_restore_parasitics { spef old_pins } {
+  set kept {}
+  dict for {name terms} [eco_net_pins] {
+    if { [dict exists $old_pins $name] && [dict get $old_pins $name] == $terms } {
+      dict set kept [string map {\\ ""} $name] 1
+    }
+  }
+
+  # Header and name map
+  set channel [open $spef r]
+  set text [read $channel]
+  close $channel
+  set first [string first "\n*D_NET " $text]
+  if { $first < 0 } {
+    utl::error FLW 954 "eco_restore_parasitics: no net in $spef"
+  }
+  set header [string range $text 0 $first]
+  set ids {}
+  foreach line [split $header "\n"] {
+    if { [regexp {^\*([0-9]+) (\S+)$} $line -> id name] && [dict exists $kept [string map {\\ ""} $name]] } {
+      dict set ids $id 1
+    }
+  }
+
+  # Nets whose pins are as routed
+  set subset $::env(OBJECTS_DIR)/5_4_eco_restore.spef
+  set channel [open $subset w]
+  puts -nonewline $channel $header
+  set position [expr { $first + 1 }]
+  set restored 0
+  while { $position > 0 } {
+    set end [string first "\n*END" $text $position]
+    set head [string range $text $position [expr { $position + 40 }]]
+    if { $end < 0 || ![regexp {^\*D_NET \*([0-9]+) } $head -> id] } {
+      close $channel
+      utl::error FLW 953 "eco_restore_parasitics: unreadable net at character $position of $spef"
+    }
+    if { [dict exists $ids $id] } {
+      puts $channel [string range $text $position [expr { $end + 5 }]]
+      incr restored
+    }
+    set position [string first "\n*D_NET " $text $end]
+    if { $position >= 0 } {
+      incr position
+    }
+  }
+  close $channel
+  foreach corner [sta::get_scenes] {
+    read_spef -corner $corner $subset
+  }
+
+  # The read clears every other net, so the changed nets are estimated again
+  set estimated 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [dict exists $kept [string map {\\ ""} [$net getName]]] } {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if { $sta_net == "" } {
+      utl::error FLW 952 "eco_restore_parasitics: no timing net for [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  utl::info FLW 955 "extracted parasitics restored on $restored of [dict size $kept] nets left as routed,\
+    $estimated changed nets estimated"
+}
+
 # Delay buffers on the data pins of hold misses that the repair left
 # The hold repair moves only where setup keeps its margin and the
 # buffer's delay, so endpoints a few ps short of hold with 40 to 55 ps of
@@ -232,12 +312,13 @@ proc eco_repeaters { slack spacing cell floor } {
 # buffer was added. Each entry of cells is a cell, its hold gain at the
 # fast corner and its setup cost at the slow corner in ps, the worst of
 # those measured by inserting it at the D pins of the routed slice's port
-# registers (run table slice 14).
+# registers (run table slice 14). A level may allow a chain of up to
+# most buffers of the largest kind where one does not cover the miss.
 # A path end's slack is in seconds and is converted to ps. The pin
 # property slack_min, read here before, aborted the session on slice 16
 # (an index out of range inside the timer at u_queue/lane0_item[57]/D),
 # so both slacks come from path ends.
-proc eco_hold_buffers { floor cells } {
+proc eco_hold_buffers { floor cells { most 1 } } {
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 \
       -endpoint_path_count 1] {
@@ -279,14 +360,22 @@ proc eco_hold_buffers { floor cells } {
       incr skipped
       continue
     }
-    if { $gain >= -$hold && $chosen == $cell } {
+    set count 1
+    if { $chosen == $cell && $gain < -$hold } {
+      set count [expr { int(ceil(-$hold / double($gain))) }]
+      set allowed [expr { int(floor(($setup - $floor) / double($cost))) }]
+      set count [expr { max(1, min($count, $allowed, $most)) }]
+    }
+    if { $chosen == $cell && $count * $gain >= -$hold } {
       incr mended
     } else {
       incr partial
     }
     set box [[eco_pin_term $pin] getBBox]
-    insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name eco_hold \
-      -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name eco_hold \
+        -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
+    }
   }
   utl::info FLW 965 "hold misses left by the repair: $mended take a buffer that covers them,\
     $partial a smaller one that setup allows, $skipped none"
@@ -718,9 +807,20 @@ set repair_args "-skip_buffer_removal -verbose"
 if { [env_var_equals SKIP_PIN_SWAP 1] } {
   append repair_args " -skip_pin_swap"
 }
+# A level may put the extracted parasitics back after each repair, and
+# allow chains of hold buffers.
+set restore [env_var_equals OAB_ECO_RESTORE 1]
+set hold_chain 1
+if { [env_var_exists_and_non_empty OAB_ECO_HOLD_CHAIN] } {
+  set hold_chain $::env(OAB_ECO_HOLD_CHAIN)
+}
+
 log_cmd repair_design -verbose
 if { [env_var_exists_and_non_empty OAB_ECO_DRIVE_TARGET] } {
   eco_drive_sizes $::env(OAB_ECO_DRIVE_TARGET)
+}
+if { $restore } {
+  eco_restore_parasitics $before_spef $old_pins
 }
 
 # Hold buffers kept as they are through the setup repair
@@ -738,10 +838,17 @@ utl::info FLW 967 "[llength $hold_cells] hold buffers held through the setup rep
 set_dont_touch $hold_cells
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 unset_dont_touch $hold_cells
+if { $restore } {
+  eco_restore_parasitics $before_spef $old_pins
+}
 log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   {*}$repair_args
+if { $restore } {
+  eco_restore_parasitics $before_spef $old_pins
+  eco_report repaired
+}
 eco_hold_buffers 2 {{BUFx2_ASAP7_75t_SL 10.5 17.6} {BUFx2_ASAP7_75t_L 12.2 23.2} \
-  {BUFx2_ASAP7_75t_R 14.1 33.0}}
+  {BUFx2_ASAP7_75t_R 14.1 33.0}} $hold_chain
 
 # Legalization of new and resized cells only
 # Every other cell is locked while the placer runs, so that it keeps the

@@ -27,6 +27,11 @@ TOP_ECO_REPEATER_FLOOR := 60
 # limit, so that its rerouted wire keeps some room.
 TOP_ECO_DRIVE_TARGET := 256
 
+# ECO hold chain
+# Where one buffer does not cover a hold miss, a pin may take a chain of
+# up to three, while setup allows.
+TOP_ECO_HOLD_CHAIN := 3
+
 # ECO rounds
 TOP_ECO_ROUNDS := 2
 
@@ -107,7 +112,8 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.stamp
 	  fi; \
 	  $(call orfs,oab_top) NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
 	    OAB_ECO_SOURCE=$$source OAB_ECO_REPEATER_FLOOR=$(TOP_ECO_REPEATER_FLOOR) \
-	    OAB_ECO_DRIVE_TARGET=$(TOP_ECO_DRIVE_TARGET) \
+	    OAB_ECO_DRIVE_TARGET=$(TOP_ECO_DRIVE_TARGET) OAB_ECO_RESTORE=1 \
+	    OAB_ECO_HOLD_CHAIN=$(TOP_ECO_HOLD_CHAIN) \
 	    RUN_LOG_NAME_STEM=5_4_eco_round$$round run || exit 1; \
 	done
 
