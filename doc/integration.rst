@@ -233,21 +233,21 @@ powers added for it are estimates of 1.6 mW (256x128), 1.0 mW (256x64), 1.4 mW (
 4 x 1.0 + 4 x 1.4 + 0.5 = 10.1 mW on VDD to the power that the macros' views give.
 
 The measured drops are listed below at the fence-storm power, each with its run. The top's figure
-counts each slice at the power of the slice's own sign-off run (84.55 mW), and the sum adds the
+counts each slice at the power of the slice's own sign-off run (84.56 mW), and the sum adds the
 slice's drop of the same rail. Every rail is within its share, and the sums stay within 2.4%.
 
 =======================  ================  ================  ================  ==========================
 Level                    VDD               VDD_AGG           VSS               Run
 =======================  ================  ================  ================  ==========================
-``oab_slice``            no such rail      0.66%, 4.63 mV    0.63%, 4.43 mV    slice 17 sign-off
-``oab_top``              1.05%, 7.35 mV    0.43%, 3.04 mV    1.58%, 11.06 mV   top 29 sign-off
-Sum                      1.05%, 7.35 mV    1.09%, 7.67 mV    2.21%, 15.49 mV   top 29 and slice 17
+``oab_slice``            no such rail      0.66%, 4.63 mV    0.63%, 4.43 mV    slice 18 sign-off
+``oab_top``              1.05%, 7.37 mV    0.43%, 3.04 mV    1.60%, 11.18 mV   top 30 sign-off
+Sum                      1.05%, 7.37 mV    1.09%, 7.67 mV    2.23%, 15.61 mV   top 30 and slice 18
 =======================  ================  ================  ================  ==========================
 
 The top's VSS worst lies at the clock buffer ``clkbuf_hop_5`` at (221.29, 191.16) um in the
 central channel, one of the buffers that the clock tree stage puts beside a tree driver for a
-moved gate copy, 0.02 points inside its share. Its VDD worst lies at the clock leaf buffer
-``clkbuf_leaf_21_clk`` at (439.61, 109.89) um.
+moved gate copy, at its share. Its VDD worst lies at the clock delay buffer ``delaybuf_5_clk``
+at (439.61, 109.35) um.
 
 5.2 Power intent
 ----------------

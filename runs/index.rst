@@ -123,7 +123,13 @@ its two trial trees from the same placement, the second of them the flow
 of commit 2efa2f6 (*Top 29: lock-up latches at their loads and gate copy
 balance*). Their global route rows give the repair's own closing
 figures, and top 29's routed row is the ECO stage's read before its
-repair.
+repair. Slice 18 and top 30 are in *Top 30: ECO repairs read again after
+the route*. Slice 18 is slice 17's flow rebuilt from a clean build folder
+at commit 0154c0f on a new machine, and top 30 is the top's flow from
+synthesis on slice 18's global route views, with its ECO stage and
+sign-off on the final views. Top 30's routed row is its first ECO
+round's read before its repair, and its ECO 1 and ECO 2 rows are each
+round's read after its route.
 Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
@@ -265,4 +271,16 @@ top 29     top      CTS       -3.5        -4.0         +19.7       6,571      no
 top 29     top      GRT       +0.1        n/a          +20.0       6,735      0          not run   51,232
 top 29     top      routed    -62.7       -2,785.0     -56.7       6,735      0          0         51,232
 top 29     top      ECO       -40.3       -73.1        -56.9       6,756      0          0         51,420
+slice 18   slice    CTS       +1.2        n/a          -36.7       5,823      not run    not run   45,661
+slice 18   slice    GRT       -21.4       n/a          n/a         6,357      0          not run   46,267
+slice 18   slice    routed    -26.0       -817.9       -5.8        6,357      0          0         46,267
+slice 18   slice    ECO       -25.1       -357.0       -0.0        n/a        0          0         n/a
+slice 18   slice    sign-off  -25.8       -379.7       -0.4        6,358      0          0         46,339
+top 30     top      placed    +7.7        n/a          n/a         0          not run    not run   41,060
+top 30     top      CTS       -3.5        -4.0         +19.7       6,571      not run    not run   50,436
+top 30     top      GRT       -6.7        n/a          +20.0       6,788      0          not run   51,310
+top 30     top      routed    -68.5       -1,416.6     -40.5       6,788      0          0         51,310
+top 30     top      ECO 1     +5.4        0.0          -36.8       6,805      0          0         51,459
+top 30     top      ECO 2     +0.5        0.0          +8.4        6,823      0          0         51,504
+top 30     top      sign-off  +0.5        0.0          +9.6        6,823      0          225       51,504
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======
