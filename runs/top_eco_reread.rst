@@ -90,9 +90,9 @@ scan_retime_in[8] hold          -40.5 ps        +20.9 ps        -40.5 ps
 scan_retime_in[10] hold         -39.9 ps        +21.2 ps        -39.9 ps
 ==============================  ==============  ==============  ==============
 
-The repair tried a buffer on each of those port nets and gave it back.
-The net then kept the Steiner estimate of the try, not its extracted
-parasitics, and with 27 fF on the port net the repair timed the retime
+The repair put no cell on those port nets, so their estimate came from
+a move that it tried on them and gave back. The net then kept the
+Steiner estimate of the try, not its extracted parasitics, and with 27 fF on the port net the repair timed the retime
 flop's data 61 ps later than routed and counted the path met. After the
 route the extraction returned and so did the miss. Top 29's figures fit
 the same account, +10.95 ps in the repair against -56.9 ps after the
@@ -106,7 +106,6 @@ kind that the repair could not see.
 
 2.4 Slew at driver pins
 -----------------------
-
 
 The design repair ended with 50 pins still over the 320 ps limit in the
 timer's own read on the extracted wires, every one an output pin. Most
@@ -160,8 +159,8 @@ first three and commit 670538b the rest.
   to three buffers of the largest kind on a pin that one does not cover,
   while setup keeps its floor.
 * A round in which no setup path fails no longer stops in the wire delay
-  read, which had counted an empty report as unreadable. Top 30's first
-  second round stopped there.
+  read, which had counted an empty report as unreadable. Top 30's second
+  round stopped there when it first ran.
 
 The drive sizing, the put back, the chains and the rounds are set by the
 top's ``backend.mk``. The slice's stage runs as before, since the slice
@@ -192,10 +191,11 @@ final views' LEF. The route ended with no violation in seven passes
 5. ECO rounds
 =============
 
-The ECO stage ran two rounds on eight threads. The first, with the flow
-of commit 80eb04e, was killed by the kernel for memory at 12.1 GB, 13
-min in, while slice 18's sign-off and a CI trial ran beside it, and it
-was run again alone. Its second round stopped at once in the wire delay
+The ECO stage ran two rounds on eight threads. The first ran with the
+flow of commit 80eb04e. An earlier start of it, without the obstruction
+step, was killed by the kernel for memory at 12.1 GB, 13 min in, while
+slice 18's sign-off and a CI trial ran beside it. The second round
+stopped at once in the wire delay
 read, which commit 670538b mends, and was run by hand on the first
 round's result with the flow of that commit, as ``make top-eco`` now
 runs it. The figures below are each round's own, read on extracted
