@@ -195,10 +195,9 @@ The ECO stage ran two rounds on eight threads. The first ran with the
 flow of commit 80eb04e. An earlier start of it, without the obstruction
 step, was killed by the kernel for memory at 12.1 GB, 13 min in, while
 slice 18's sign-off and a CI trial ran beside it. The second round
-stopped at once in the wire delay
-read, which commit 670538b mends, and was run by hand on the first
-round's result with the flow of that commit, as ``make top-eco`` now
-runs it. The figures below are each round's own, read on extracted
+stopped at once in the wire delay read, which commit 670538b mends, and
+was run alone outside make on the first round's result with the flow of
+that commit, as ``make top-eco`` now runs it. The figures below are each round's own, read on extracted
 parasitics with the slow and fast corners loaded.
 
 ==============================  ======================  ======================
@@ -315,7 +314,7 @@ as in *Clean rebuild at the APB handshake mend*, the top's layout stages
 on the slice's global route views beside the slice's route and ECO
 stage, and took 6 h 7 min from the slice's synthesis to the end of the
 top's sign-off, with the killed round of section 5 and the probes among
-them. The top's stages ran by hand with ``make -o`` on the stamps that
+them. The top's stages ran as separate make calls with ``make -o`` on the stamps that
 the final views and the changed ECO script would have rerun, among them
 the slice's ECO stamp, since the slice's stage runs as before.
 
