@@ -301,13 +301,19 @@ module oab_egress_arbiter (
   // Sequence lookup request
   // --------------------------------------------------------------------------
 
+  // A first beat's slot and a bypass record never meet in one cycle, so the
+  // fields follow the slot registers and only the valid waits for admission
+  logic slot_first;
+
+  assign slot_first = west_first | east_first;
+
   assign lookup_valid       = first_valid | take_bypass;
   assign lookup_bypass      = take_bypass;
-  assign lookup_macro       = take_bypass ? head_macro : slice_macro;
-  assign lookup_row         = take_bypass ? bypass_row : slice_header[53:46];
-  assign lookup_destination = take_bypass ? head_destination : slice_header[53:44];
-  assign lookup_count       = take_bypass ? 4'd1 : slice_header[43:40];
-  assign lookup_sources     = take_bypass ? {35'd0, head_source} : slice_header[39:0];
+  assign lookup_macro       = slot_first ? slice_macro : head_macro;
+  assign lookup_row         = slot_first ? slice_header[53:46] : bypass_row;
+  assign lookup_destination = slot_first ? slice_header[53:44] : head_destination;
+  assign lookup_count       = slot_first ? slice_header[43:40] : 4'd1;
+  assign lookup_sources     = slot_first ? slice_header[39:0] : {35'd0, head_source};
 
   // --------------------------------------------------------------------------
   // Grant choice

@@ -56,14 +56,25 @@ module oab_egress_fifo (
   logic         write_clock;
   logic [6:0]   write_slot;
 
-  assign take_any     = take_west | take_east | take_bypass;
+  logic         slice_take;
+  logic         write_load;
+
+  assign take_any   = take_west | take_east | take_bypass;
+  assign slice_take = take_west | take_east;
+
+  // The bypass record is selected and loaded whenever no slice beat is
+  // taken and a bypass record waits, so the admission's destination checks
+  // reach only the slot counter and the bank ports. A load that is not
+  // taken writes no bank, since a bank writes the register only in the
+  // cycle after its write request.
+  assign write_load   = slice_take | bypass_waiting;
   assign second_stage = ({512{take_west}} & west_data)
                       | ({512{take_east}} & east_data)
-                      | {384'd0, {128{take_bypass}} & bypass_record};
+                      | {384'd0, {128{~slice_take}} & bypass_record};
 
   oab_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (take_any),
+    .enable      (write_load),
     .test_enable (scan_en),
     .gated_clock (write_clock)
   );
