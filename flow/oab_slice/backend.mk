@@ -34,6 +34,11 @@ SLICE_ECO_ROUTE_PASSES := 36
 SLICE_ECO_WHOLE_ROUTE := 1
 SLICE_ECO_ROUTE_ROUNDS := 1
 
+# ECO drive target in ps
+# As on the top, a driver still over the slew limit after the design
+# repair is sized for 80% of the 320 ps limit on its extracted load.
+SLICE_ECO_DRIVE_TARGET := 256
+
 SLICE_HANDOFF_FILES := oab_slice.lef oab_slice_slow.lib oab_slice_typ.lib \
                   oab_slice_fast.lib oab_slice.v oab_slice.spef oab_slice.gds \
                   oab_slice_clock_slow.txt oab_slice_clock_typ.txt oab_slice_clock_fast.txt
@@ -99,7 +104,8 @@ $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.s
 	$(call orfs,oab_slice) NUM_CORES=$(SLICE_ECO_CORES) RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
 	  OAB_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) OAB_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
 	  DETAILED_ROUTE_END_ITERATION=$(SLICE_ECO_ROUTE_PASSES) OAB_ECO_WHOLE_ROUTE=$(SLICE_ECO_WHOLE_ROUTE) \
-	  OAB_ECO_ROUTE_ROUNDS=$(SLICE_ECO_ROUTE_ROUNDS) RUN_LOG_NAME_STEM=5_4_eco run
+	  OAB_ECO_ROUTE_ROUNDS=$(SLICE_ECO_ROUTE_ROUNDS) OAB_ECO_DRIVE_TARGET=$(SLICE_ECO_DRIVE_TARGET) \
+	  OAB_ECO_RESTORE=1 RUN_LOG_NAME_STEM=5_4_eco run
 
 $(SLICE)/eco.odb: $(SLICE_RESULTS)/5_4_eco.odb
 	cp $< $@
