@@ -267,9 +267,12 @@ top-check: $(TOP)/placed.odb
 	CHECK_SETTINGS=flow/oab_top/layout.mk CHECK_LIMITS=signoff/oab_top.limits.toml \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
+# TIMING_STAGE=5_1_grt reads the global route stage instead
+TIMING_STAGE ?= 3_place
+
 top-timing: $(TOP)/placed.odb
-	$(call orfs,oab_top) RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=timing run > $(TOP)/timing.rpt
+	$(call orfs,oab_top) RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl OAB_TIMING_STAGE=$(TIMING_STAGE) \
+	  RUN_LOG_NAME_STEM=timing run > $(TOP)/timing_$(TIMING_STAGE).rpt
 
 top-early: $(TOP)/global_place.odb
 	signoff run signoff/oab_top.toml --early $(TOP)/global_place.odb
