@@ -267,11 +267,14 @@ top-check: $(TOP)/placed.odb
 	CHECK_SETTINGS=flow/oab_top/layout.mk CHECK_LIMITS=signoff/oab_top.limits.toml \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
-# TIMING_STAGE=5_1_grt reads the global route stage instead
+# TIMING_STAGE=5_1_grt reads the global route stage instead, and
+# TIMING_PINS lists the worst setup paths to the pins that it matches.
 TIMING_STAGE ?= 3_place
+TIMING_PINS ?=
 
 top-timing: $(TOP)/placed.odb
 	$(call orfs,oab_top) RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl OAB_TIMING_STAGE=$(TIMING_STAGE) \
+	  OAB_TIMING_PINS='$(TIMING_PINS)' \
 	  RUN_LOG_NAME_STEM=timing run > $(TOP)/timing_$(TIMING_STAGE).rpt
 
 top-early: $(TOP)/global_place.odb

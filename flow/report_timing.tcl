@@ -25,3 +25,10 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 30 -format end
 report_checks -path_delay max -format full -digits 1
+
+# Worst setup paths to chosen pins, when asked
+if { [env_var_exists_and_non_empty OAB_TIMING_PINS] } {
+  set pins [get_pins -hierarchical $::env(OAB_TIMING_PINS)]
+  report_checks -path_delay max -to $pins -group_path_count 10 -format end
+  report_checks -path_delay max -to $pins -format full -digits 1
+}
