@@ -174,6 +174,8 @@ module oab_egress (
   // Grants, second stage and room
   // --------------------------------------------------------------------------
 
+  logic             west_slot;
+  logic             east_slot;
   logic             take_west;
   logic             take_east;
   logic [127:0]     queued_record;
@@ -214,6 +216,8 @@ module oab_egress (
     .bypass_destination (bypass_destination),
     .bypass_record      (bypass_record),
     .queued_record      (queued_record),
+    .west_slot          (west_slot),
+    .east_slot          (east_slot),
     .take_west          (take_west),
     .take_east          (take_east),
     .take_bypass        (take_bypass),
@@ -329,6 +333,8 @@ module oab_egress (
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .bist_busy            (bist_busy),
+    .west_slot            (west_slot),
+    .east_slot            (east_slot),
     .take_west            (take_west),
     .take_east            (take_east),
     .take_bypass          (take_bypass),

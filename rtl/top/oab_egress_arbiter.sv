@@ -28,6 +28,8 @@ module oab_egress_arbiter (
   input  logic [127:0]     bypass_record,
   output logic [127:0]     queued_record,
 
+  output logic             west_slot,
+  output logic             east_slot,
   output logic             take_west,
   output logic             take_east,
   output logic             take_bypass,
@@ -102,8 +104,12 @@ module oab_egress_arbiter (
   assign east_first = grant_delay3[1] | grant_delay3[3];
   assign slot_busy  = west_first | east_first | expect_west | expect_east;
 
-  assign take_west = (west_first | expect_west) & west_valid;
-  assign take_east = (east_first | expect_east) & east_valid;
+  // One grant at most every two cycles keeps the two slots apart
+  assign west_slot = west_first | expect_west;
+  assign east_slot = east_first | expect_east;
+
+  assign take_west = west_slot & west_valid;
+  assign take_east = east_slot & east_valid;
 
   // A second beat missing from its slot means the slice was clamped mid-batch
   assign kill = (expect_west & ~west_valid) | (expect_east & ~east_valid);

@@ -9,6 +9,8 @@ module oab_egress_fifo (
   input  logic         scan_en,
   input  logic         bist_busy,
 
+  input  logic         west_slot,
+  input  logic         east_slot,
   input  logic         take_west,
   input  logic         take_east,
   input  logic         take_bypass,
@@ -56,21 +58,21 @@ module oab_egress_fifo (
   logic         write_clock;
   logic [6:0]   write_slot;
 
-  logic         slice_take;
+  logic         slot_busy;
   logic         write_load;
 
-  assign take_any   = take_west | take_east | take_bypass;
-  assign slice_take = take_west | take_east;
+  assign take_any  = take_west | take_east | take_bypass;
+  assign slot_busy = west_slot | east_slot;
 
-  // The bypass record is selected and loaded whenever no slice beat is
-  // taken and a bypass record waits, so the admission's destination checks
-  // reach only the slot counter and the bank ports. A load that is not
-  // taken writes no bank, since a bank writes the register only in the
-  // cycle after its write request.
-  assign write_load   = slice_take | bypass_waiting;
-  assign second_stage = ({512{take_west}} & west_data)
-                      | ({512{take_east}} & east_data)
-                      | {384'd0, {128{~slice_take}} & bypass_record};
+  // The write register follows the arrival slots, which are registers, and
+  // loads in every slot and whenever a bypass record waits. The beat's valid
+  // and the bypass admission reach only the slot counter and the bank
+  // requests. A load that nothing takes writes no bank, since a bank writes
+  // the register only in the cycle after its write request.
+  assign write_load   = slot_busy | bypass_waiting;
+  assign second_stage = ({512{west_slot}} & west_data)
+                      | ({512{east_slot}} & east_data)
+                      | {384'd0, {128{~slot_busy}} & bypass_record};
 
   oab_clock_gate u_write_gate (
     .clk         (clk),
