@@ -104,12 +104,8 @@ module oab_egress_arbiter (
   assign east_first = grant_delay3[1] | grant_delay3[3];
   assign slot_busy  = west_first | east_first | expect_west | expect_east;
 
-  // One grant at most every two cycles keeps the two slots apart
-  assign west_slot = west_first | expect_west;
-  assign east_slot = east_first | expect_east;
-
-  assign take_west = west_slot & west_valid;
-  assign take_east = east_slot & east_valid;
+  assign take_west = (west_first | expect_west) & west_valid;
+  assign take_east = (east_first | expect_east) & east_valid;
 
   // A second beat missing from its slot means the slice was clamped mid-batch
   assign kill = (expect_west & ~west_valid) | (expect_east & ~east_valid);
@@ -128,6 +124,21 @@ module oab_egress_arbiter (
     end else begin
       expect_west <= west_first & west_valid & ~west_last;
       expect_east <= east_first & east_valid & ~east_last;
+    end
+  end
+
+  // Registered slots for the FIFO's write select
+  // Each equals first | expect of its side in the same cycle. They are
+  // registers of their own so that placement puts them beside their 640
+  // loads in the FIFO rather than beside the grant pipeline. One grant at
+  // most every two cycles keeps the two slots apart.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_slot <= 1'b0;
+      east_slot <= 1'b0;
+    end else begin
+      west_slot <= grant_delay2[0] | grant_delay2[2] | (west_first & west_valid & ~west_last);
+      east_slot <= grant_delay2[1] | grant_delay2[3] | (east_first & east_valid & ~east_last);
     end
   end
 
