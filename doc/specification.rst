@@ -343,9 +343,13 @@ The bypass path reaches the second level through a two-entry queue in the egress
 queue's ready is a register (its second entry is empty), and the admission checks (a free arrival
 slot, no sequence write on the record's macro, no slice grant on that macro, room in the FIFO, and
 no BIST or sequence zeroing) read only the queue's own registers, so no path runs from them back
-into ingress. A bypass record therefore waits at least one cycle in the queue. A record in the
-queue counts as in flight, so the enable and disable sequences and the handling of a regulator drop
-wait for the queue to empty (section 9).
+into ingress. A bypass record therefore waits at least one cycle in the queue. The FIFO's write
+register selects its input by two registers that hold the arrival slots, and takes the queue's head
+record outside them, and the sequence lookup takes its fields from the queue's head whenever no
+first beat is due. The admission decision and the beats' valids therefore reach only the valids,
+the FIFO's slot counter and its bank requests. A record in the queue counts as in flight, so the
+enable and disable sequences and the handling of a regulator drop wait for the queue to empty
+(section 9).
 
 The FIFO is read into two output entries, which feed a port register. Every egress output comes
 from a register. ``egr_valid`` passes one AND gate after its register, which forces it low at once
@@ -1501,6 +1505,21 @@ Commit   Change                              Reason
          high from the start of BIST to its  on and bist_start cleared 100 cycles after it
          end (section 14)                    was set, STATUS reads 0x0000000D 2,655 cycles
                                              after the streams fell
+c4fac27  The bypass admission decision       The top's sign-off slack group fails at the slow
+         reaches the FIFO write register     corner in func and func_iso by 21.9 ps, from
+         and the sequence lookup only        ``u_egress/u_arbiter.head_macro[0]`` to
+         through their valids (section 6)    ``u_egress/u_fifo/write_data[84]`` (*Top 31:
+                                             bypass admission off the FIFO data*)
+acf3595  The FIFO write register selects by  At the global route stage of the top on commit
+         the arrival slots and loads in      c4fac27 the worst write data paths run from
+         each slot, so the landed valids no  ``u_egress/u_west/landing_valid`` through the
+         longer reach it (section 6)         beat's take into 512 data bits, +5.8 ps (*Top
+                                             31: bypass admission off the FIFO data*)
+6e64471  The slots of that select are two    At the global route stage of the top on commit
+         registers of their own, each equal  acf3595 the worst write data path runs from
+         to the first and second beat slots  ``u_egress/u_arbiter.grant_delay3[3]`` across
+         of its side (section 6)             to the FIFO, +6.2 ps (*Top 31: bypass
+                                             admission off the FIFO data*)
 =======  ==================================  ==============================================
 
 18. Open items

@@ -130,6 +130,14 @@ synthesis on slice 18's global route views, with its ECO stage and
 sign-off on the final views. Top 30's routed row is its first ECO
 round's read before its repair, and its ECO 1 and ECO 2 rows are each
 round's read after its route.
+Slice 19 and top 31 are in *Top 31: bypass admission off the FIFO
+data*. Slice 19 is the slice's flow of commit 7259f67, and its routed row
+is its ECO stage's read before its repair. Top 31 A, top 31 B and top 31
+are the top at the RTL of commits c4fac27, acf3595 and 6e64471 on slice
+19's global route views. Their placed rows give the repair's closing
+figure, their clock tree rows the stage's closing report, and their global
+route rows ``make top-timing TIMING_STAGE=5_1_grt`` on the stage's
+database with its guides.
 Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
@@ -283,4 +291,16 @@ top 30     top      routed    -68.5       -1,416.6     -40.5       6,788      0 
 top 30     top      ECO 1     +5.4        0.0          -36.8       6,805      0          0         51,459
 top 30     top      ECO 2     +0.5        0.0          +8.4        6,823      0          0         51,504
 top 30     top      sign-off  +0.5        0.0          +9.6        6,823      0          225       51,504
+slice 19   slice    routed    -26.0       -817.9       -5.8        n/a        0          0         n/a
+slice 19   slice    ECO       -20.3       -260.6       -0.5        n/a        0          0         n/a
+slice 19   slice    sign-off  -20.7       -274.6       -0.8        n/a        0          0         46,339
+top 31 A   top      placed    +3.3        n/a          n/a         0          not run    not run   n/a
+top 31 A   top      CTS       -70.9       -75.4        +8.9        n/a        not run    not run   n/a
+top 31 A   top      GRT       +0.1        0.0          +16.0       n/a        0          not run   n/a
+top 31 B   top      placed    -10.8       n/a          n/a         0          not run    not run   n/a
+top 31 B   top      CTS       -19.9       -98.0        +18.6       n/a        not run    not run   n/a
+top 31 B   top      GRT       0.0         0.0          +14.6       n/a        0          not run   n/a
+top 31     top      placed    -55.4       n/a          n/a         0          not run    not run   n/a
+top 31     top      CTS       -44.3       -1,101.6     -9.4        n/a        not run    not run   n/a
+top 31     top      GRT       -2.3        -2.3         +2.8        n/a        0          not run   n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======

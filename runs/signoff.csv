@@ -9,13 +9,13 @@ oab_slice,core_area_um2,33379.7
 oab_slice,die_area_um2,34235.8
 oab_slice,excepted_endpoints,0
 oab_slice,exceptions,2
-oab_slice,hold_slack_ns,-0.000437
+oab_slice,hold_slack_ns,-0.000821
 oab_slice,period_ns,0.8889
-oab_slice,power_mw,84.5588
-oab_slice,setup_slack_ns,-0.025786
+oab_slice,power_mw,84.5563
+oab_slice,setup_slack_ns,-0.020733
 oab_slice,synth_cells,37086
 oab_slice,timed_endpoints,37146
-oab_slice,wire_length_um,572739
+oab_slice,wire_length_um,572743
 oab_top,bench_cycles,4354
 oab_top,bench_records_per_cycle,2
 oab_top,bench_storm_end_ns,3554.67
