@@ -137,7 +137,8 @@ are the top at the RTL of commits c4fac27, acf3595 and 6e64471 on slice
 19's global route views. Their placed rows give the repair's closing
 figure, their clock tree rows the stage's closing report, and their global
 route rows ``make top-timing TIMING_STAGE=5_1_grt`` on the stage's
-database with its guides.
+database with its guides. Top 31's routed row is its first ECO round's
+read before its repair, with the router's count in the DRC column.
 Synthesis counts are in *First synthesis
 and DESC_BANKS*, and bench, coverage and mutant figures in *Bench coverage
 and mutants*.
@@ -303,4 +304,5 @@ top 31 B   top      GRT       0.0         0.0          +14.6       n/a        0 
 top 31     top      placed    -55.4       n/a          n/a         0          not run    not run   n/a
 top 31     top      CTS       -44.3       -1,101.6     -9.4        n/a        not run    not run   n/a
 top 31     top      GRT       -2.3        -2.3         +2.8        n/a        0          not run   n/a
+top 31     top      routed    -52.1       -2,271.5     -25.2       n/a        0          1         n/a
 =========  =======  ========  ==========  ===========  ==========  =========  =========  ========  =======

@@ -170,3 +170,54 @@ whose hold pass started at -92.8 ps on 18,094 ps in all at the enable of
 u_egress/u_fifo/u_data3/u_macro and ended at +20.0 ps with 287 buffers.
 Top 31 A's and top 31 B's started at -33.7 ps and -21.9 ps. Top 31's
 detailed route started from this database at once.
+
+Top 31's detailed route took 1 h 22 min at 19.2 GB and ended with one
+violation left after 64 passes (585,028 vias). Its first ECO round read
+the routed top on extracted parasitics and repaired it, with the figures
+below from the round's own report.
+
+==============================  ====================  ====================
+Figure                          Top 30, round 1       Top 31, round 1
+==============================  ====================  ====================
+Read, setup worst and total     -68.5 ps, -1,416.6    -52.1 ps, -2,271.5
+                                ps                    ps
+Read, hold worst                -40.5 ps              -25.2 ps
+Setup repair, last worst        n/a                   write_slot[5],
+endpoint                                              -12.9 ps
+Repaired, setup worst and       n/a                   -27.5 ps, -67.2 ps
+total
+Repaired, hold worst            n/a                   -7.8 ps
+==============================  ====================  ====================
+
+The setup repair ended with ``RSZ-0062`` (unable to repair all setup
+violations) at u_egress/u_fifo/write_slot[5], the FIFO's slot counter,
+which the admission decision still reaches through ``take_any``. Top 30's
+first round ran with the flow of commit 80eb04e, without the put back of
+extracted parasitics, and did not read its repaired figures (*Top 30:
+ECO repairs read again after the route*, section 5). The round's route of its 1,013 changed nets, its read
+after the route, the second round, the final stage and sign-off had not
+ended when this record was written.
+
+6. Not done
+===========
+
+``make signoff`` was not run from a clean checkout of the changed RTL.
+Its stages take about 7.5 h in sequence, and this session could not
+hold that and the three RTL changes. Top 31 was laid out on the slice's
+global route views, beside the slice's route and ECO stage, as top 30
+was, so its figures do not stand for ``make signoff``, which lays the top
+out on the final views.
+
+The slice's stages up to its global route were taken from a start of
+``make signoff`` at commit 977d69c in a clean build folder, stopped in
+the slice's detailed route, whose slice inputs equal those of commit
+7259f67 up to the ECO stage. make's stage stamps confirmed this, since
+the detailed route ran on them without rerunning an earlier stage.
+
+The admission decision still reaches the FIFO's slot counter and bank
+requests, the commit queue's enables and the lookup stage valids, and
+the first ECO round of top 31 could not repair the slot counter's path.
+Taking it off those paths needs the decision a cycle ahead of its use,
+which no change here attempts. No formal equivalence of the egress
+before and after the changes was run. The project's gate-level checks
+and ``make flat-timing`` were not run on top 31.
